@@ -302,9 +302,10 @@ leaves only with a credit, and ``llrN_valid`` marks it. The link has no
 back-pressure beyond credits.
 
 Without contention and with a credit already granted, the first beat of a
-readout leaves within 9 cycles of ``llrN_start``: the edge that samples
-``llrN_start`` high is cycle 0, and ``llrN_valid`` is high after edge 8. The
-eight registers are the top's input register, the lane's input register, the
+readout leaves 8 cycles after ``llrN_start``, against the specification's
+limit of 9. If the edge that takes ``llrN_start`` is edge s, the first beat
+is sampled at edge s + 8 (``llrN_valid`` is high in the cycle after edge
+s + 7). The eight registers are the top's input register, the lane's input register, the
 bank address register (with the readout arbiter ahead of it), the SRAM's own
 read, the read data register, the lane's output register, the spine register
 and the port register. One cycle is spare against the limit.
@@ -325,9 +326,475 @@ since they are always written before they are read.
 10. Queue sizing
 ================
 
-With Qm = 8 and E/Qm a multiple of 64, the eight streams' bases are a multiple
-of 64 apart, so all eight complete a word in the same bank in the same cycle.
+With Qm = 8, E/Qm a multiple of 64, Ncb' a multiple of 64 and no fillers (or
+a filler count that is a multiple of 64), the eight streams' bases are a
+multiple of 64 apart, so all eight complete a word in the same bank in the
+same cycle.
 Each stream then returns to that bank only after 64 REs, and the bank needs at
 most 16 port cycles (a read and a write for each word) to absorb the burst.
 A queue must hold eight entries to keep the data phase free of stalls, and
 ``QUEUE_DEPTH`` is chosen from 8 to 16 by trial synthesis.
+
+11. Clocks and insertion delay
+==============================
+
+11.1 Clock structure
+--------------------
+
+The block has one clock, ``clk``, at 1.0 GHz in the functional mode and
+100 MHz in the shift mode. It enters at a pin on the south edge at the southwest
+corner, beside the SoC's clock source. A buffered trunk runs east in the south
+ring to the foot of the vertical arm and then north up the arm to the centre
+of the cross. From the centre an H-tree runs on M7 north and south to the
+mid-height of each lane row, and then on M6 east and west to the lane's clock
+pin at the middle of its port edge. These four pins are the taps. Because the
+lanes are mirror images about the centre, the four branches are equal in
+length and load by construction.
+
+Each lane's tree runs from its tap to all of its flops, clock gates and banks.
+It is built in the lane's run and is the same in all four copies. The spine's
+tree starts at the centre and is padded so that its flops arrive with the
+lanes' flops. All 36 SRAMs, in the lanes and in the spine, are clocked 40 to
+50 ps ahead of their input registers (section 11.4).
+
+11.2 Insertion delay
+--------------------
+
+The insertion delay is budgeted in the following table against the
+specification's limit of 595 ps at SS. The lengths follow from the outline of
+section 14. The delays are estimates, to be replaced by the tap-arrival
+report and the flat timing of the first full pass.
+
+===========================================  ========  =========
+Segment                                      Length    Delay
+===========================================  ========  =========
+trunk, 165 um east and 135 um north          300 um    150 ps
+H-tree, 69 um north or south, 22 um across   91 um     60 ps
+lane tree, or padded spine tree                        300 ps
+mean arrival at the registers                          510 ps
+latest register (section 11.3)                         533 ps
+margin to the limit                                    62 ps
+===========================================  ========  =========
+
+11.3 Skew and tap spread
+------------------------
+
+Skew is taken over all flop and SRAM clock pins of both levels, with the
+intended SRAM offset included, and the specification's limit is 100 ps. The
+tap spread is the spread of arrival over the four lane clock pins, and its
+limit is 15 ps. The four branches differ only where the trunk meets the
+centre from the south and where buffers stand around the hold SRAM columns,
+so the spread is held well inside 15 ps by placing the H-tree buffers
+symmetrically. The following table budgets the arrivals against the mean
+(estimates).
+
+=============================================  ===================
+Sinks                                          Arrival (ps)
+=============================================  ===================
+lane flops, within the lane tree               -15 to +15
+lane flops, with the tap spread added          -22 to +22
+spine flops                                    -15 to +15
+SRAM clock pins, 40 to 50 ps early, with taps  -58 to -32
+spread over all sinks                          80
+=============================================  ===================
+
+The 20 ps left under the limit covers a lane tree that comes out wider than
+30 ps.
+
+11.4 SRAM clock offset
+----------------------
+
+The macros' views ask for 50 ps of setup and 50 ps of hold on each input. They
+are typical-only and take a 10% derate. If an SRAM were clocked with its input
+registers, each of its inputs would need about 27 ps of delay at FF, on 2,920
+inputs (552 at the top and 592 in each lane). Each SRAM is instead clocked 40
+to 50 ps ahead of its input registers, which stand beside its pins. The
+following table gives the hold check at FF with that offset.
+
+===============================================  ==========
+Term                                             ps
+===============================================  ==========
+SRAM hold, 50 ps with the 10% derate             55
+hold uncertainty                                 8
+OCV where the SRAM's branch parts (estimate)     4
+required arrival after the SRAM clock            67
+scan flop clock to output at FF, less 5%         38
+wire to the pin beside it (estimate)             2
+arrival after the register clock                 40
+shortfall with no offset                         27
+slack with the SRAM clock 40 to 50 ps early      13 to 23
+===============================================  ==========
+
+The write path loses the offset but needs only about 160 ps at SS (clock to
+output, wire and the derated setup) of the 920 ps left after the offset and
+the setup uncertainty. The read path, 240 ps from the SRAM clock with its
+derate, gains the offset.
+
+11.5 Port registers
+-------------------
+
+At each corner the registers on port paths of a level must lie within 30 ps of
+that level's mean arrival, the sign-off window on this kit. This is why all
+ports of both levels are registered. The lane's port registers stand along its
+port edge, and the top's stand in the ring and at the ends of the vertical arm
+on the padded spine tree.
+
+12. Lane port budgets
+=====================
+
+12.1 Structure
+--------------
+
+Each lane port meets a register on the top's side. The ``in_`` ports and the
+``llr_`` outputs meet spine registers beside the port edge, ``llr_start`` and
+``llr_credit`` come from input registers in the east ring, ``rst_n`` comes
+from the top's reset register, and each chain end meets a spine scan flop.
+Each of these paths is split at the lane pin. The external part is timed in
+the top's run against the lane's timing view, and the internal part in the
+lane's run against its budgets. Both count from the lane's mean clock
+arrival.
+
+12.2 Maximum delay
+------------------
+
+The longest external path is the start and credit of a western lane, which
+run about 250 um from the east ring, over an eastern lane on M6 with no
+buffer and across the arm. It is estimated in the following table at SS.
+
+===================================================  ==========
+Term (estimate)                                      ps
+===================================================  ==========
+east-ring register clock against the lane mean       30
+late OCV on the launching branch                     18
+register clock to output                             90
+buffer and 185 um of M6 over the eastern lane        70
+repeater and 65 um across the arm to the lane pin    60
+5% derate on the data path                           12
+arrival at the lane pin                              280
+lane's maximum input delay                           400
+===================================================  ==========
+
+A maximum of 400 ps, the same figure as the block's north and east budgets,
+leaves the top about 120 ps on that path. The lane then has 1000 - 30 - 400 =
+570 ps from pin to register, against about 80 ps that its port registers at
+the edge need. Its outputs meet spine registers beside the port edge, and
+their external part is below 100 ps. The longest path inside the top, from a
+western lane's spine register over the same route to its east-ring port
+register, comes to about 310 ps with setup, OCV and uncertainty. Each link
+register therefore keeps a single cycle, and the first-LLR count stays at 8.
+
+12.3 Minimum delay
+------------------
+
+The registers on the two sides of a lane pin sit on different branches below
+the H-tree centre, each about 360 ps long at SS and 190 ps at FF (estimates).
+OCV on those branches is not removed as common path, and it is charged to
+hold as in the following table.
+
+===================================================  ======  ======
+Term                                                 SS      FF
+===================================================  ======  ======
+5% early on one branch and 5% late on the other      36      19
+hold uncertainty                                     8       8
+margin needed at the boundary                        44      27
+lane's minimum input and output delay                -45     -45
+===================================================  ======  ======
+
+The lane owns this margin (design review, finding R10). A minimum input delay
+of -45 ps means that data from the spine can change 45 ps before the lane's
+mean arrival, and a minimum output delay of -45 ps makes the lane hold its
+outputs until 45 ps after it. The lane's run therefore adds the hold delay
+once for all four copies, and the top adds none at the boundary. The lane's
+run also applies its derates and its 8 ps of uncertainty on top of these
+figures, and the clock to output of the spine's launching register is not
+credited. About 20 ps at SS, and more at FF, is left for the skew between
+a spine boundary register and the lane's mean arrival. The spine tree must
+keep that skew below 20 ps, and flat timing checks it.
+
+The lane's budgets are therefore 400 ps maximum and -45 ps minimum on all
+ports in the functional mode, and 40% of the period and -45 ps in the shift
+mode. Its timing views are written one corner to a session, from an SDC
+without ``set_driving_cell``. With several corners loaded, each view takes the
+slow clock to output, and a driving cell on the clock port adds about 25 ps to
+each arc. Either would hide hold at the boundary.
+
+13. Reset minimum length
+========================
+
+``rst_n`` passes two registers before it reaches the lanes' logic. The top's
+reset register resets the spine and drives the lanes' ``rst_n``, and each lane
+registers it again at its port. All clock gates are open while their level's
+reset is asserted, and the top's ready outputs also take ``rst_n`` straight
+from the port. With k the first edge at which ``rst_n`` is 0 and L the number
+of edges at which it stays 0, each stage is in reset at the edges given in the
+following table.
+
+================================================  ============  ==========
+Stage                                             Edges         L = 4
+================================================  ============  ==========
+top reset register loads 1                        k to k+L-1    k to k+3
+``re_tready`` and ``ack_ready`` at 0              k+1 on        k+1 on
+spine registers                                   k+1 to k+L    k+1 to k+4
+lane reset register loads 1                       k+1 to k+L    k+1 to k+4
+lane registers                                    k+2 to k+L+1  k+2 to k+5
+lane registers behind a gate, enable registered   k+3 to k+L+1  k+3 to k+5
+================================================  ============  ==========
+
+The length needed follows from four conditions.
+
+1. Each register must see at least one edge with its reset asserted. The
+   last to start are registers behind a lane clock gate whose enable is
+   registered. Their gate opens for edge k+3, and the lane's reset lasts to
+   edge k+L+1. L must therefore be at least 2.
+2. The spine must discard whatever the lanes sent before they entered reset.
+   The lanes' outputs keep their old values up to edge k+2. The spine must
+   still be in reset at that edge, which again needs L of at least 2.
+3. The lanes sample the spine's outputs, which carry reset values from edge
+   k+2, the first edge at which the lanes are in reset. Any L serves.
+4. When the reset ends, the spine runs one edge before the lanes. It offers
+   them no beat until all four lanes show ``in_ready``, which the lanes hold at
+   0 through the reset and the 256-cycle bank clear. The credit inputs pass
+   two registers that carry no reset and reach the lane's counter two edges
+   after the port. A credit therefore counts when ``rst_n`` was 1 at the
+   edge that sampled it, for any L.
+
+A length of 2 would serve. The minimum of 4 cycles (section 9) leaves two
+edges spare for one more register stage on any of these paths (a registered
+gate enable at the top, for example).
+
+14. Floorplan
+=============
+
+14.1 Area estimates
+-------------------
+
+The estimates count each flop as a scan flop (SDFHx1, 0.3645 um\ :sup:`2`)
+and each other cell at 0.08 um\ :sup:`2` (design review, finding R9). The
+trial synthesis at depths 8 and 16 replaces them before the die, the pins,
+the H-tree and the power grid are fixed. Utilization is placed standard-cell
+and macro area over core area at the start of placement. The estimates are
+given in the following table, with areas in um\ :sup:`2`.
+
+=========================  ============  ============  ============
+Item                       Lane, 8       Lane, 16      Spine
+=========================  ============  ============  ============
+cells                      24,000        29,100        14,000
+flops                      7,000         12,100        4,000
+flop area                  2,550         4,420         1,460
+other cell area            1,360         1,360         800
+SRAMs                      8 x 702       8 x 702       4 x 1,404
+SRAM area                  5,620         5,620         5,620
+placed area                9,530         11,400        7,880
+core at 54%                17,600        21,100
+=========================  ============  ============  ============
+
+The depth-16 column adds only the 5,120 extra queue flops and keeps the other
+cells as at depth 8. The block comes to about 110,000 cells and 36 SRAMs.
+
+14.2 Lane outline
+-----------------
+
+The lane outline is 140 x 126 um (17,640 um\ :sup:`2`), which gives 54% at
+depth 8. Its height is three bank heights. In the lane's frame the port edge
+is east. The eight banks stand in two rows of four along the north and south
+edges at the west end, away from the port edge, with a 42 um band between the
+rows. Each bank's pins face a gap that holds its combine and write-back logic.
+The rows leave 140 - 4 x 16.72 = 73 um of their width for those gaps and for
+the front end. The port registers stand along the port edge, and the demapper,
+position unit, coalescers and queues fill the band between the rows and the
+space near the port edge.
+
+The hold SRAM columns fill the arm beside the middle of the port edge (section
+14.4). The lane's pins are therefore grouped at the north end of its port edge
+in the lane's frame, beside the spine's free ends. The clock pin alone stays
+at the middle of the edge, where the H-tree reaches it on M6 over the SRAMs.
+At depth 16 both sides grow by about 9%, to about 153 x 138 um, which keeps
+the die near 1.2:1.
+
+14.3 Top outline
+----------------
+
+The top's outline follows from the lanes, the arm, the channel and the ring,
+as the following table derives. Its aspect ratio is 1.22:1 and its area
+0.092 mm\ :sup:`2`.
+
+=====================  ==========  ======================================
+Region                 Size (um)   Contents
+=====================  ==========  ======================================
+lane                   140 x 126   one in each quadrant
+vertical arm (spine)   45 x 264    spine logic and the four hold SRAMs
+horizontal arm         280 x 12    repeaters and pipeline registers only
+ring                   5 wide      port buffers, east-ring registers and
+                                   the clock trunk
+die                    335 x 274   5 + 140 + 45 + 140 + 5 across and
+                                   5 + 126 + 12 + 126 + 5 up
+=====================  ==========  ======================================
+
+The horizontal arm is the only channel between partitions, and it stands at
+the specification's limit of 12 um. The vertical arm holds the spine's logic
+and SRAMs, and is not a channel. Its width of 45 um takes the two hold SRAM
+columns (2 x 16.72 um) with an 11.6 um gap between them for the SRAMs' input
+and read data registers. These are 1,064 flops, about 390 um\ :sup:`2` in a
+gap of 1,950 um\ :sup:`2`. The other 1,870 um\ :sup:`2` of spine cells fill
+the two 48 um ends of the arm (4,320 um\ :sup:`2`) to about 43%. These
+densities rest on the estimates of section 14.1. If the top's cells come out
+larger, the arm widens and the die grows by the same amount.
+
+14.4 Placement
+--------------
+
+The lanes are placed as in the following table, so that all port edges face
+the vertical arm. Origins are the lower-left corners of the placed outlines.
+
+=====  ==========  ===========  ==========  =========  ===========
+Lane   Quadrant    Orientation  Origin      Port edge  Clock pin
+=====  ==========  ===========  ==========  =========  ===========
+0      northwest   R0           (5, 143)    x = 145    (145, 206)
+1      northeast   MY           (190, 143)  x = 190    (190, 206)
+2      southwest   MX           (5, 5)      x = 145    (145, 68)
+3      southeast   R180         (190, 5)    x = 190    (190, 68)
+=====  ==========  ===========  ==========  =========  ===========
+
+The hold SRAMs stand in two columns of two at the centre of the arm, from
+53 um to 221 um in height, with their pins facing the arm's middle. The
+``re_`` input registers and the configuration parser sit at the north end of
+the arm below the ``re_`` pins, and the ACK unit, canceller and residual port
+at the south end above the ``ack_`` and ``res_`` pins. The LLR spine registers
+stand at the arm's ends beside each lane's link pins, and the port registers
+in the east ring. The links run from the lanes' port edges east over the
+eastern lanes on M6.
+
+14.5 Pins
+---------
+
+The pins are placed by edge as in the following table.
+
+==============  =================================================  =====
+Edge            Interfaces                                         Pins
+==============  =================================================  =====
+north           ``re_``                                            180
+east            ``llr0_`` to ``llr3_``                             532
+south           ``clk`` at the west end, ``rst_n``, ``ack_``,      96
+                ``res_``, ``scan_``
+west            none                                               0
+lane port edge  ``in_``, ``llr_``, ``scan_``, ``rst_n``, ``clk``    212
+==============  =================================================  =====
+
+On the east edge the links of lanes 0 and 1 lie above the horizontal arm and
+those of lanes 2 and 3 below it, each in the order of its route.
+
+14.6 Routing layers
+-------------------
+
+The routing layers of each level are given in the following table.
+
+=====  ===========  ==========================  ===========================
+Level  Signals      Power                       Notes
+=====  ===========  ==========================  ===========================
+lane   M1 to M5     M1 and M2 rails, M5 straps  supply pins on M5
+top    M1 to M7     M8 and M9 straps            spine grid as in the lane
+=====  ===========  ==========================  ===========================
+
+Top nets cross the lanes on M6 and M7 only, and the trunk and the H-tree run
+on M6 and M7. Top nets cross the SRAMs on M5 and above, because the SRAMs
+block M1 to M4.
+
+15. Power grid and IR drop
+==========================
+
+15.1 Power estimate
+-------------------
+
+The following table estimates the block's power. The macro figures are the
+specification's estimates, and the logic share follows from the expected
+density of about 2 W/mm\ :sup:`2`. The workload run's activity replaces them.
+
+==================================  =======  =============  ==================
+Item                                Count    Each           Total
+==================================  =======  =============  ==================
+256x64 bank macro                   32       2.0 mW         64 mW
+256x128 hold macro                  4        3.5 mW         14 mW
+all macros                                                  78 mW
+die at about 2 W/mm\ :sup:`2`                               about 184 mW
+one lane, banks and logic                                   about 39 mW
+==================================  =======  =============  ==================
+
+The macros alone draw about 0.85 W/mm\ :sup:`2` over the die. A lane draws
+about 2.2 W/mm\ :sup:`2` over its outline, because the four lanes hold 87% of
+the logic cells.
+
+15.2 Grid
+---------
+
+The lane grid has M1 and M2 rails along the rows and M5 straps across the
+lane. The straps cross the banks' M4 supply stripes and connect to them, and
+the lane's supply pins are on M5. The spine has the same M1, M2 and M5 grid.
+The top grid has M8 and M9 straps over the whole die, with stacked vias
+through M6 and M7 down to the lanes' M5 pins and the spine's M5 straps. Top
+signals on M6 and M7 route between those via stacks. Power enters through
+bumps at a pitch of 50 um or less, fed along the M9 straps, with bumps over
+the hold SRAM columns and the bank rows.
+
+15.3 IR drop split
+------------------
+
+The specification's limit is 3% of static drop on each rail. The two levels'
+drops add, because each lane hangs from the top grid at its M5 pins. The limit
+is shared out as given in the following table, and each share stands in that
+level's locked limits.
+
+=====  =====  ======================================  =====================
+Level  Share  Path                                    Estimate
+=====  =====  ======================================  =====================
+top    2.5%   bumps, M9, M8 and vias to M5            3.4% with one point
+                                                      per bump at 50 um
+lane   0.5%   M5 pins and straps, M2 and M1 rails     0.2%
+total  3.0%
+=====  =====  ======================================  =====================
+
+The lane's path is short, with straps a few microns apart over 140 x 126 um
+and fed at each strap. Its drop is therefore small wherever the lane is
+placed. The top carries the whole block's current from bumps 50 um apart
+through M9, M8 and the via stacks, which is the larger share. The top's
+estimate of 3.4% treats each bump as one point. Feeding along the M9 straps
+and placing bumps over the SRAM columns and bank rows is expected to bring it
+under 2.5%, and the sign-off IR check at each level measures it (design
+review, finding R12).
+
+16. Verification and sign-off
+=============================
+
+The bit-exact reference model (``model/aic_model.py``) generates the
+testbench's vectors into ``tests/cases``. The top-level testbench checks all
+outputs against them and against the rules of the WANGARATTA-AIC interface,
+sections 3 and 6. The lane is tested where it stands, by the top's testbench. The runs are listed in the following table.
+
+============  ===============================================================
+Run           Content
+============  ===============================================================
+workload      sustained slots over all four Qm values with ACK and DTX, the
+              throughput and first-LLR figures, and the activity for power
+repeat        E well above Ncb', with positions written several times and
+              saturating
+aligned       Qm 8 with aligned streams and a reserved symbol of step 2
+ack_subset    1-bit and 2-bit ACKs on fewer ACK REs than reserved REs
+dtx           replay of all reserved REs
+same_word     QPSK entries for words w0, w1, w0 in one bank
+back_to_back  consecutive slots with partial final words and no
+              configuration between them
+pressure      ``res_tready`` held low, credits at zero, start before
+              ``llrN_avail``, early and stray ACK responses, a mid-slot
+              configuration beat
+reset         reset at its minimum length, in mid-traffic, and a transfer in
+              the first cycle after it
+============  ===============================================================
+
+Two Murphi models, the bank read-modify-write pipeline and the LLR credit
+link, are run by ``make model`` outside CI. The sign-off command runs on
+``signoff/aic_lane.toml`` and then on ``signoff/aic.toml``. CI runs it with
+``--only lock,design,bench`` and with ``--early`` on both levels. The
+project's scripts cover flat timing over both levels at SS and FF, the
+insertion delay, skew and tap spread, the hold-buffer and SLVT shares, the
+channel width and utilization, a scan shift simulation through all chains, and
+a four-state reset simulation. The status of each is kept in the design review
+and the run records.

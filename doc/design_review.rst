@@ -1,0 +1,165 @@
+=====================================
+WANGARATTA-AIC design review
+=====================================
+
+1. Findings
+===========
+
+The implementation plan, which is the block specification with its floorplan
+and clocking, was reviewed before any design work began. Each finding was
+shown with a concrete failing case, and the plan was changed as stated. No
+finding relaxes a requirement or a limit. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Qm 8 with N_RE and Ncb' both multiples of 64 (for example 1,984 and
+       16,000) puts all eight streams in one bank. In a symbol whose reserved
+       REs have a step of 2, each data RE leaves a gap. A coalescer that
+       flushes on a gap then sends eight one-byte words to that bank every 2
+       cycles, 16 port cycles of work, and the lane stalls for most of the
+       symbol.
+     - A coalescer sends its word only when an LLR names another word or at
+       the release, and holes stay clear in the byte mask. Each stream then
+       sends at most one word per 8 RE indices (block specification, section
+       7.4).
+     - Bench run ``aligned``, with ``FIGURE re_per_kcycle`` at 1000
+       (planned).
+   * - R2
+     - high
+     - After the last data or replayed RE, each stream's partial word stays
+       in its coalescer, up to 64 LLRs a lane at Qm 8. ``llr_avail`` rises
+       with those positions at zero, and the stale words land in the next
+       slot's cleared buffer.
+     - The release beat flushes all coalescers, and ``llr_avail`` waits
+       until the coalescers, the queues and the bank pipelines are empty.
+     - Bench run ``back_to_back``, two slots with partial final words and no
+       configuration between them, and the buffer check of all bench runs
+       (planned).
+   * - R3
+     - high
+     - 192 reserved REs a layer and a 1-bit ACK that needs about 96.
+       Cancelling all 192 subtracts an ACK symbol from 96 data REs, inflates
+       the residual power and zeroes data bits that the ACK did not puncture.
+     - ``ACK_RE_1BIT`` and ``ACK_RE_2BIT`` give the ACK RE counts, the ACK
+       unit selects the ACK REs by the step rule of TS 38.212 section 6.2.7,
+       and the canceller works on those alone. The other reserved REs are
+       replayed to their lanes as data, as on DTX.
+     - Bench runs ``ack_subset`` and ``dtx``, checked against the model
+       (planned).
+   * - R4
+     - high
+     - QPSK with both streams in one bank and entries for words w0, w1, w0.
+       The third entry reads w0 while the first sum for w0 still waits for the
+       single port. It misses that sum, and its stale result overwrites the
+       first write-back. One LLR is lost.
+     - Each merge read compares its word with the words in the read, combine
+       and write-back stages, and either takes the pending sum or waits.
+       Write-back has priority over merge reads.
+     - Murphi bank pipeline model with w0, w1, w0 reachable, run by ``make
+       model``, and bench run ``same_word`` (planned).
+   * - R5
+     - medium
+     - Qm 8 with aligned streams sends eight entries to one queue in one
+       cycle. With a depth of 4 the lane stalls about half of each 8-cycle
+       window, near 500 RE per kcycle.
+     - ``QUEUE_DEPTH`` is chosen from 8 to 16 by the trial synthesis and set
+       as the default of ``aic_lane``, since a hardened block takes no
+       parameter override.
+     - Bench runs ``aligned`` and ``workload`` at the chosen depth, and the
+       trial synthesis run record with counts at depths 8 and 16 (planned).
+   * - R6
+     - medium
+     - Each link had two spine registers but was counted with one. The first
+       LLR then left in cycle 9 with nothing spare, and in cycle 11 if the
+       inbound start took the same registers.
+     - One outbound spine register and the east-ring port register, start
+       and credit from their input register straight to the lane, and the
+       readout arbiter ahead of the bank address register. The count is 8
+       with one spare.
+     - Bench run ``workload``, with ``FIGURE first_llr_cycles`` over all
+       four links (planned).
+   * - R7
+     - medium
+     - A gate enable register that starts at 0 is reset to 0, the gate stays
+       closed, and the registers behind it (``llr_valid``, for example) keep
+       their power-up value through reset.
+     - All clock gates are open while reset is asserted.
+     - Bench run ``reset`` from a random start state, the four-state reset
+       simulation, and the netlist bench of the sign-off run (planned).
+   * - R8
+     - medium
+     - ``scan_in`` and ``scan_out`` bits wired straight to lane pins have no
+       top register. At the top's run the lane's clock pin, about 300 ps from
+       the mean arrival, is the register on a port path and fails the kit's 30
+       ps port-register window.
+     - Each lane chain starts and ends at a spine scan flop beside the scan
+       pins.
+     - The top's sign-off clocks check and the scan shift simulation through
+       all chains (planned, first full pass).
+   * - R9
+     - medium
+     - A lane holds about 7,000 flops at depth 8, of which 5,120 are queue
+       entries, or 2,550 um\ :sup:`2` as scan flops. An average of 0.14
+       um\ :sup:`2` a cell, which gave 16,500 um\ :sup:`2`, then leaves 0.048
+       um\ :sup:`2` for each other cell. The lane needs about 17,600
+       um\ :sup:`2` at 54%, and 21,100 um\ :sup:`2` at depth 16.
+     - Area is estimated from the flop count at scan-flop area (block
+       specification, section 14). The trial synthesis at depths 8 and 16
+       replaces the estimates before the die, the pins, the H-tree and the
+       grid are fixed.
+     - Trial synthesis run record, and the floorplan check of utilization at
+       54% (planned).
+   * - R10
+     - medium
+     - Each branch below the H-tree centre is about 360 ps, and OCV on them
+       costs 36 ps of hold at SS and 19 ps at FF at the lane-to-spine port
+       registers, plus 8 ps of uncertainty. With minimum budgets of 0 ps on
+       both sides neither level repairs it. It shows only in flat timing after
+       both are routed, as an ECO on a block placed four times.
+     - The lane's budgets set a minimum input and output delay of -45 ps
+       against its mean arrival (block specification, section 12). The lane's
+       run then repairs the margin once for all four copies. Its timing views
+       are written one corner to a session from an SDC without
+       ``set_driving_cell``.
+     - Flat timing over both levels at SS and FF, with hold at each
+       lane-to-spine port register (planned, first full pass).
+   * - R11
+     - medium
+     - The 552 hold SRAM inputs at the top each need 25 to 30 ps of delay at
+       FF to meet the macros' 50 ps hold. That is 1,100 to 2,760 buffers, 3
+       to 8% of the top's cell area before scan and boundary repair add
+       theirs.
+     - Each SRAM is clocked 40 to 50 ps ahead of its input registers, which
+       stand beside its pins (block specification, section 11.4).
+     - Hold-buffer share script at each level, and setup and hold at each
+       corner in the sign-off run (planned, first full pass).
+   * - R12
+     - medium
+     - The die is expected near 2 W/mm\ :sup:`2`. Fed at one point per bump
+       at a 50 um pitch, the top drops about 3.4%, over a 2.0% share, while a
+       lane fed at its pins drops about 0.2% of a 1.0% share.
+     - The split is 2.5% for the top and 0.5% for the lane, in the locked
+       limits. Bumps stand at 50 um or less, are fed along the M9 straps, and
+       sit over the hold SRAM columns and the bank rows.
+     - The sign-off IR check at both levels (planned, first full pass).
+
+2. Status of the covers
+=======================
+
+At this revision none of the covers has run, and each is marked planned.
+The bench runs, the Murphi models and the trial synthesis come with the first
+landing of the RTL. Flat timing, the hold-buffer share script, the IR checks
+and the scan shift simulation come with the first full pass through routing.
+A cover is marked run once its record is kept under ``runs/``. The Murphi LLR
+link model checks the credit rules of the interface rather than a finding, so
+it appears in no row.
