@@ -1,0 +1,1024 @@
+// ============================================================================
+// aic_tb.sv : self-checking testbench of the block top
+// ============================================================================
+`timescale 1ns/1ps
+
+module aic_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int LANES           = 4;
+  localparam int MAX_SLOTS       = 64;
+  localparam int MAX_CREDITS     = 255;
+  localparam int CLEAR_CYCLES    = 256;
+  localparam int CLEAR_LIMIT     = 272;
+  localparam int ACK_WINDOW      = 4;
+  localparam int FIRST_LLR_EDGES = 8;
+  localparam int CREDIT_WINDOW   = 9;
+  localparam int MAX_CYCLES      = 400000;
+  localparam int IDLE_LIMIT      = 20000;
+  localparam int DRAIN_CYCLES    = 64;
+  localparam int MAX_ERRORS      = 20;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+
+  logic [175:0] re_tdata = '0;
+  logic         re_tuser = 1'b0;
+  logic         re_tlast = 1'b0;
+  logic         re_tvalid = 1'b0;
+  logic         re_tready;
+
+  logic [15:0]  ack_data = '0;
+  logic         ack_valid = 1'b0;
+  logic         ack_ready;
+
+  logic [31:0]  res_tdata;
+  logic         res_tlast;
+  logic         res_tvalid;
+  logic         res_tready = 1'b0;
+
+  logic [LANES-1:0] llr_avail;
+  logic [LANES-1:0] llr_valid;
+  logic [LANES-1:0] llr_last;
+  logic [127:0]     llr_data [LANES];
+  logic [LANES-1:0] llr_start = '0;
+  logic [LANES-1:0] llr_credit = '0;
+
+  logic [19:0]  scan_out;
+
+  aic dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .re_tdata    (re_tdata),
+    .re_tuser    (re_tuser),
+    .re_tlast    (re_tlast),
+    .re_tvalid   (re_tvalid),
+    .re_tready   (re_tready),
+    .ack_data    (ack_data),
+    .ack_valid   (ack_valid),
+    .ack_ready   (ack_ready),
+    .res_tdata   (res_tdata),
+    .res_tlast   (res_tlast),
+    .res_tvalid  (res_tvalid),
+    .res_tready  (res_tready),
+    .llr0_avail  (llr_avail[0]),
+    .llr0_valid  (llr_valid[0]),
+    .llr0_last   (llr_last[0]),
+    .llr0_data   (llr_data[0]),
+    .llr0_start  (llr_start[0]),
+    .llr0_credit (llr_credit[0]),
+    .llr1_avail  (llr_avail[1]),
+    .llr1_valid  (llr_valid[1]),
+    .llr1_last   (llr_last[1]),
+    .llr1_data   (llr_data[1]),
+    .llr1_start  (llr_start[1]),
+    .llr1_credit (llr_credit[1]),
+    .llr2_avail  (llr_avail[2]),
+    .llr2_valid  (llr_valid[2]),
+    .llr2_last   (llr_last[2]),
+    .llr2_data   (llr_data[2]),
+    .llr2_start  (llr_start[2]),
+    .llr2_credit (llr_credit[2]),
+    .llr3_avail  (llr_avail[3]),
+    .llr3_valid  (llr_valid[3]),
+    .llr3_last   (llr_last[3]),
+    .llr3_data   (llr_data[3]),
+    .llr3_start  (llr_start[3]),
+    .llr3_credit (llr_credit[3]),
+    .scan_in     (20'd0),
+    .scan_en     (1'b0),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Vector records
+  // ==========================================================================
+  typedef struct {
+    byte          kind;
+    int           slot;
+    bit           last;
+    logic [175:0] data;
+    int           cycles;
+    int           after;
+  } stream_item_t;
+
+  typedef struct {
+    int          slot;
+    logic [15:0] word;
+  } ack_item_t;
+
+  typedef struct {
+    int          slot;
+    int          layer;
+    logic [31:0] power;
+  } power_item_t;
+
+  typedef struct {
+    int           slot;
+    int           beat;
+    bit           last;
+    logic [127:0] data;
+  } llr_item_t;
+
+  stream_item_t stream_items [$];
+  ack_item_t    ack_items [$];
+  power_item_t  power_items [$];
+  llr_item_t    llr_items [LANES][$];
+
+  int slot_reserved [MAX_SLOTS];
+  int slot_beats    [MAX_SLOTS][LANES];
+  int slot_data_end [MAX_SLOTS];
+  int slot_ack_end  [MAX_SLOTS];
+  int slot_lanes_done [MAX_SLOTS];
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+  string test_name = "workload";
+  real   period_ns = 1.0;
+  int    reset_cycles = 8;
+  int    gap_percent = 0;
+  int    ack_delay = 0;
+  bit    ack_early = 1'b0;
+  bit    ack_junk_in_reset = 1'b0;
+  bit    credits_trickle = 1'b0;
+  int    start_delay = 0;
+  bit    start_early = 1'b0;
+  bit    start_in_reset = 1'b0;
+  int    res_ready_percent = 100;
+  int    res_hold_cycles = 0;
+  bit    held_valid = 1'b1;
+  bit    throughput_required = 1'b0;
+  bit    print_figures = 1'b0;
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  int  cycle = 0;
+  int  errors = 0;
+  int  idle_cycles = 0;
+
+  // Reset
+  int  reset_left = 0;
+  int  reset_start = 0;
+  int  reset_end = -1;
+  bit  cleared = 1'b0;
+  bit  clear_late = 1'b0;
+  int  resets_applied = 0;
+
+  // Stream
+  int  current_slot = -1;
+  bit  re_accepted = 1'b0;
+  bit  beat_offered = 1'b0;
+  int  data_start = -1;
+  int  data_beats = 0;
+  bit  in_data = 1'b0;
+  int  wait_slot = -1;
+  int  ready_rise = -1;
+  int  last_llr_edge = -1;
+  longint phase_cycles = 0;
+  longint phase_beats = 0;
+  int  configuration_beats = 0;
+  int  total_data_beats = 0;
+
+  // ACK
+  bit  ack_due = 1'b0;
+  int  ack_due_slot = -1;
+  int  ack_due_since = 0;
+  int  ack_deadline = 0;
+  bit  ack_raised = 1'b0;
+  bit  ack_late = 1'b0;
+  int  ack_wait = 0;
+  bit  ack_taken = 1'b0;
+  int  ack_responses = 0;
+
+  // Residual stream
+  int          reports_pending = 0;
+  bit          res_waiting = 1'b0;
+  logic [31:0] res_held_data = '0;
+  bit          res_held_last = 1'b0;
+  int          res_hold_left = 0;
+  int          res_beats = 0;
+
+  // LLR links
+  typedef enum int {LINK_IDLE, LINK_AVAIL, LINK_READOUT} link_state_t;
+  link_state_t link_state [LANES];
+  int  credits_granted [LANES];
+  int  beats_received [LANES];
+  int  readout_slot [LANES];
+  int  readout_beat [LANES];
+  int  readout_total [LANES];
+  int  start_taken_at [LANES];
+  bit  latency_counted [LANES];
+  bit  first_beat_seen [LANES];
+  bit  credits_cover [LANES];
+  int  credit_deadline [LANES];
+  int  credit_history [LANES][16];
+  int  start_wait [LANES];
+  bit  avail_seen [LANES];
+  int  llr_beats = 0;
+  int  first_llr_worst = -1;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  function automatic void error(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR test=%s cycle=%0d: %s", test_name, cycle, message);
+  endfunction
+
+  function automatic string llr_difference(logic [127:0] expected, logic [127:0] actual, int beat);
+    for (int t = 0; t < 16; t++) begin
+      if (expected[8*t +: 8] !== actual[8*t +: 8])
+        return $sformatf("first at position %0d: expected %0d actual %0d",
+                         16 * beat + t, $signed(expected[8*t +: 8]), $signed(actual[8*t +: 8]));
+    end
+    return "";
+  endfunction
+
+  // ==========================================================================
+  // Vector file
+  // ==========================================================================
+  task automatic load_case(string path);
+    int           file;
+    int           count;
+    string        kind;
+    string        rest;
+    int           slot;
+    int           number;
+    int           value;
+    int           wanted;
+    int           beats [LANES];
+    logic [175:0] wide;
+    stream_item_t item;
+    llr_item_t    beat_item;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      error($sformatf("cannot open %s", path));
+      return;
+    end
+
+    forever begin
+      count = $fscanf(file, "%s", kind);
+      if (count != 1)
+        break;
+      item = '{kind: 0, slot: 0, last: 0, data: '0, cycles: 0, after: 0};
+      wanted = 0;
+      case (kind)
+        "#": count = $fgets(rest, file);
+        "S": begin
+          count = $fscanf(file, "%d %d %d %d %d %d", slot, number, beats[0], beats[1], beats[2], beats[3]);
+          wanted = 6;
+          if (slot >= MAX_SLOTS) begin
+            error($sformatf("%s holds more than %0d slots", path, MAX_SLOTS));
+            break;
+          end
+          slot_reserved[slot] = number;
+          for (int lane = 0; lane < LANES; lane++)
+            slot_beats[slot][lane] = beats[lane];
+          item.kind = "S";
+          item.slot = slot;
+          stream_items.push_back(item);
+        end
+        "C", "D": begin
+          count = $fscanf(file, "%d %d %h", slot, number, wide);
+          wanted = 3;
+          item.kind = (kind == "C") ? "C" : "D";
+          item.slot = slot;
+          item.last = number[0];
+          item.data = wide;
+          stream_items.push_back(item);
+        end
+        "R": begin
+          count = $fscanf(file, "%d %d %d", slot, number, value);
+          wanted = 3;
+          item.kind = "R";
+          item.slot = slot;
+          item.cycles = number;
+          item.after = value;
+          stream_items.push_back(item);
+        end
+        "A": begin
+          count = $fscanf(file, "%d %h", slot, wide);
+          wanted = 2;
+          ack_items.push_back('{slot: slot, word: wide[15:0]});
+        end
+        "P": begin
+          count = $fscanf(file, "%d %d %h", slot, number, wide);
+          wanted = 3;
+          power_items.push_back('{slot: slot, layer: number, power: wide[31:0]});
+        end
+        "L": begin
+          count = $fscanf(file, "%d %d %d %d %h", slot, number, value, beats[0], wide);
+          wanted = 5;
+          beat_item.slot = slot;
+          beat_item.beat = value;
+          beat_item.last = beats[0][0];
+          beat_item.data = wide[127:0];
+          llr_items[number].push_back(beat_item);
+        end
+        default: begin
+          error($sformatf("unknown record '%s' in %s", kind, path));
+          break;
+        end
+      endcase
+      if (wanted > 0 && count != wanted) begin
+        error($sformatf("malformed %s record in %s", kind, path));
+        break;
+      end
+    end
+    $fclose(file);
+    if (llr_items[0].size() == 0)
+      error($sformatf("%s holds no LLR beats to check", path));
+    $display("case %s: %0d stream records, %0d ACK responses, %0d residual beats, %0d LLR beats",
+             path, stream_items.size(), ack_items.size(), power_items.size(),
+             llr_items[0].size() + llr_items[1].size() + llr_items[2].size() + llr_items[3].size());
+  endtask
+
+  // ==========================================================================
+  // Settings by run
+  // ==========================================================================
+  function automatic void choose_settings();
+    case (test_name)
+      "workload": begin
+        ack_delay = 3;
+        start_delay = 2;
+        print_figures = 1'b1;
+      end
+      "repeat": begin
+        gap_percent = 10;
+        held_valid = 1'b0;
+        ack_delay = 5;
+        start_delay = 5;
+        res_ready_percent = 70;
+      end
+      "aligned": begin
+        throughput_required = 1'b1;
+        print_figures = 1'b1;
+      end
+      "ack_subset": begin
+        gap_percent = 5;
+        held_valid = 1'b0;
+        ack_delay = 20;
+        start_delay = 10;
+        res_ready_percent = 50;
+      end
+      "dtx": begin
+        gap_percent = 5;
+        held_valid = 1'b0;
+        ack_delay = 3;
+        start_delay = 3;
+      end
+      "same_word", "back_to_back": begin
+      end
+      "mixed": begin
+        gap_percent = 3;
+        held_valid = 1'b0;
+        ack_delay = 8;
+        start_delay = 4;
+        res_ready_percent = 80;
+      end
+      "pressure": begin
+        gap_percent = 20;
+        held_valid = 1'b0;
+        ack_early = 1'b1;
+        credits_trickle = 1'b1;
+        start_delay = 30;
+        start_early = 1'b1;
+        res_ready_percent = 60;
+        res_hold_cycles = 2500;
+      end
+      "reset": begin
+        reset_cycles = 4;
+        ack_delay = 2;
+        ack_junk_in_reset = 1'b1;
+        start_in_reset = 1'b1;
+      end
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+  function automatic bit ready_quiet(int at);
+    if (!rst_n)
+      return at >= reset_start + 1;
+    return reset_end >= 0 && at < reset_end + CLEAR_CYCLES;
+  endfunction
+
+  function automatic bit output_quiet(int at);
+    if (!rst_n)
+      return at >= reset_start + 2;
+    return reset_end >= 0 && at < reset_end + CLEAR_CYCLES;
+  endfunction
+
+  function automatic bit reset_settling(int at);
+    return !rst_n && at < reset_start + 2;
+  endfunction
+
+  function automatic void begin_reset(int cycles, int abandoned);
+    reset_left = cycles;
+    reset_start = cycle;
+    reset_end = -1;
+    cleared = 1'b0;
+    clear_late = 1'b0;
+    resets_applied++;
+
+    // Drop what the abandoned slots still owed
+    while (ack_items.size() > 0 && ack_items[0].slot <= abandoned)
+      void'(ack_items.pop_front());
+    while (power_items.size() > 0 && power_items[0].slot <= abandoned)
+      void'(power_items.pop_front());
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (llr_items[lane].size() > 0 && llr_items[lane][0].slot <= abandoned)
+        void'(llr_items[lane].pop_front());
+      link_state[lane] = LINK_IDLE;
+      credits_granted[lane] = 0;
+      beats_received[lane] = 0;
+      credit_deadline[lane] = -1;
+      start_wait[lane] = -1;
+      avail_seen[lane] = 1'b0;
+    end
+
+    in_data = 1'b0;
+    wait_slot = -1;
+    ack_due = 1'b0;
+    ack_wait = -1;
+    reports_pending = 0;
+    res_waiting = 1'b0;
+    beat_offered = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Drive
+  // ==========================================================================
+  function automatic bit lane_reached(int lane, int slot, int beats);
+    if (readout_slot[lane] > slot)
+      return 1'b1;
+    return readout_slot[lane] == slot && (readout_beat[lane] >= beats || link_state[lane] == LINK_IDLE && readout_beat[lane] > 0);
+  endfunction
+
+  function automatic bit reset_due(stream_item_t item);
+    if (!rst_n)
+      return 1'b0;
+    if (item.after < 0)
+      return reset_end >= 0 && cycle >= reset_end - item.after;
+    if (!cleared)
+      return 1'b0;
+    return item.after == 0 || lane_reached(0, item.slot, item.after);
+  endfunction
+
+  function automatic void advance_stream();
+    if (re_accepted) begin
+      void'(stream_items.pop_front());
+      beat_offered = 1'b0;
+    end
+
+    while (stream_items.size() > 0) begin
+      if (stream_items[0].kind == "S") begin
+        current_slot = stream_items[0].slot;
+        void'(stream_items.pop_front());
+      end else if (stream_items[0].kind == "R" && reset_due(stream_items[0])) begin
+        begin_reset(stream_items[0].cycles, stream_items[0].slot);
+        void'(stream_items.pop_front());
+      end else begin
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void drive_reset();
+    if (reset_left > 0) begin
+      rst_n = 1'b0;
+      reset_left--;
+    end else if (!rst_n) begin
+      rst_n = 1'b1;
+      reset_end = cycle;
+    end
+  endfunction
+
+  function automatic void offer_beat();
+    logic [191:0] noise;
+
+    noise = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    re_tvalid = 1'b0;
+    re_tuser = 1'b0;
+    re_tlast = 1'b0;
+    re_tdata = noise[175:0];
+    if (reset_settling(cycle))
+      return;
+    if (stream_items.size() == 0 || stream_items[0].kind == "R")
+      return;
+    if (!beat_offered && gap_percent > 0 && !(held_valid && in_data) && $urandom_range(99, 0) < gap_percent)
+      return;
+
+    beat_offered = 1'b1;
+    re_tvalid = 1'b1;
+    re_tuser = stream_items[0].kind == "C";
+    re_tlast = stream_items[0].last;
+    re_tdata = stream_items[0].data;
+  endfunction
+
+  function automatic void drive_ack();
+    if (ack_taken) begin
+      void'(ack_items.pop_front());
+      ack_taken = 1'b0;
+      ack_wait = -1;
+    end
+
+    ack_valid = 1'b0;
+    ack_data = 16'($urandom);
+    if (!rst_n || !cleared) begin
+      if (ack_junk_in_reset && !reset_settling(cycle))
+        ack_valid = 1'b1;
+      return;
+    end
+    if (ack_items.size() == 0)
+      return;
+
+    if (ack_wait < 0) begin
+      if (ack_early && current_slot >= ack_items[0].slot - 1)
+        ack_wait = $urandom_range(ack_delay, 0);
+      else if (ack_due && ack_due_slot == ack_items[0].slot)
+        ack_wait = $urandom_range(ack_delay, 0);
+    end
+    if (ack_wait > 0) begin
+      ack_wait--;
+      return;
+    end
+    if (ack_wait == 0) begin
+      ack_valid = 1'b1;
+      ack_data = ack_items[0].word;
+    end
+  endfunction
+
+  function automatic void drive_residual();
+    if (res_hold_left > 0) begin
+      res_hold_left--;
+      res_tready = 1'b0;
+      return;
+    end
+    res_tready = $urandom_range(99, 0) < res_ready_percent;
+  endfunction
+
+  function automatic void drive_links();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int outstanding;
+
+      llr_credit[lane] = 1'b0;
+      llr_start[lane] = 1'b0;
+
+      // Credits sampled during reset must be dropped, and those of the bank clear counted.
+      if (!rst_n) begin
+        llr_start[lane] = start_in_reset && !reset_settling(cycle);
+        llr_credit[lane] = start_in_reset && $urandom_range(1, 0) == 0;
+        continue;
+      end
+
+      outstanding = credits_granted[lane] - beats_received[lane];
+      if (outstanding < MAX_CREDITS) begin
+        if (!credits_trickle)
+          llr_credit[lane] = $urandom_range(7, 0) != 0;
+        else if (avail_seen[lane])
+          llr_credit[lane] = $urandom_range(3, 0) == 0;
+      end
+
+      if (!cleared)
+        llr_start[lane] = start_in_reset;
+      else if (link_state[lane] == LINK_AVAIL) begin
+        if (start_wait[lane] < 0)
+          start_wait[lane] = $urandom_range(start_delay, 0);
+        if (start_wait[lane] > 0)
+          start_wait[lane]--;
+        else
+          llr_start[lane] = 1'b1;
+      end else if (start_early) begin
+        llr_start[lane] = $urandom_range(39, 0) == 0;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Sample
+  // ==========================================================================
+  function automatic void sample_reset();
+    if (ready_quiet(cycle)) begin
+      if (re_tready)
+        error("RST3, RST5: re_tready 1 during reset or the bank clear");
+      if (ack_ready)
+        error("RST3: ack_ready 1 during reset or the bank clear");
+    end
+    if (output_quiet(cycle)) begin
+      if (res_tvalid)
+        error("RST4: res_tvalid 1 during reset or the bank clear");
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (llr_avail[lane])
+          error($sformatf("RST4: llr%0d_avail 1 during reset or the bank clear", lane));
+        if (llr_valid[lane])
+          error($sformatf("RST4: llr%0d_valid 1 during reset or the bank clear", lane));
+      end
+    end
+    if (!rst_n || cleared || reset_end < 0 || ready_quiet(cycle))
+      return;
+
+    if (re_tready) begin
+      cleared = 1'b1;
+      $display("cycle %0d: re_tready 1 again %0d edges after rst_n rose", cycle, cycle - reset_end);
+    end else if (cycle > reset_end + CLEAR_LIMIT && !clear_late) begin
+      clear_late = 1'b1;
+      error($sformatf("RST5: re_tready still 0 %0d edges after rst_n rose", CLEAR_LIMIT));
+    end
+  endfunction
+
+  function automatic void sample_stream();
+    re_accepted = re_tvalid && re_tready && rst_n && cleared;
+    if (in_data && !re_tready && rst_n)
+      error($sformatf("RE1: re_tready 0 in the data phase of slot %0d, at RE index %0d",
+                      current_slot, stream_items[0].data[175:160]));
+    if (wait_slot >= 0 && re_tready && ready_rise < 0 && cycle > slot_data_end[wait_slot])
+      ready_rise = cycle;
+    if (!re_accepted)
+      return;
+    idle_cycles = 0;
+
+    if (stream_items[0].kind == "C") begin
+      configuration_beats++;
+      return;
+    end
+
+    if (!in_data) begin
+      in_data = 1'b1;
+      data_start = cycle;
+      data_beats = 0;
+    end
+    data_beats++;
+    total_data_beats++;
+    if (!stream_items[0].last)
+      return;
+
+    in_data = 1'b0;
+    if (held_valid) begin
+      phase_cycles += cycle - data_start + 1;
+      phase_beats += data_beats;
+    end
+    slot_data_end[current_slot] = cycle;
+    slot_ack_end[current_slot] = cycle;
+    slot_lanes_done[current_slot] = 0;
+    wait_slot = current_slot;
+    ready_rise = -1;
+    last_llr_edge = -1;
+    if (slot_reserved[current_slot] > 0) begin
+      ack_due = 1'b1;
+      ack_due_slot = current_slot;
+      ack_due_since = cycle + 1;
+      ack_deadline = reports_pending > 0 ? MAX_CYCLES : cycle + ACK_WINDOW;
+      ack_raised = 1'b0;
+      ack_late = 1'b0;
+      slot_ack_end[current_slot] = MAX_CYCLES;
+    end
+  endfunction
+
+  function automatic void sample_ack();
+    bit due_now;
+
+    due_now = ack_due && cycle >= ack_due_since;
+    if (!due_now) begin
+      if (ack_ready && !ready_quiet(cycle) && !reset_settling(cycle))
+        error("ACK1, ACK2: ack_ready 1 while no ACK response is due");
+    end else if (ack_ready) begin
+      ack_raised = 1'b1;
+    end else if (ack_raised) begin
+      error($sformatf("ACK1: ack_ready fell before the response of slot %0d was taken", ack_due_slot));
+    end else if (cycle > ack_deadline && !ack_late) begin
+      ack_late = 1'b1;
+      error($sformatf("ACK1, ACK3: ack_ready still 0 for slot %0d at edge %0d", ack_due_slot, ack_deadline));
+    end
+
+    if (!(ack_valid && ack_ready && due_now && rst_n))
+      return;
+    idle_cycles = 0;
+    if (reports_pending > 0)
+      error("ACK3: ACK response taken while the previous residual report is still waiting");
+    if (ack_items.size() == 0 || ack_items[0].slot != ack_due_slot) begin
+      error($sformatf("M5: ACK response taken for slot %0d with none offered for it", ack_due_slot));
+      return;
+    end
+
+    ack_taken = 1'b1;
+    ack_due = 1'b0;
+    ack_responses++;
+    slot_ack_end[ack_due_slot] = cycle;
+    if (ack_items[0].word[1:0] == 2'd1 || ack_items[0].word[1:0] == 2'd2) begin
+      reports_pending = 4;
+      res_hold_left = res_hold_cycles;
+    end
+  endfunction
+
+  function automatic void sample_residual();
+    if (res_waiting) begin
+      if (!res_tvalid)
+        error("RES2: res_tvalid fell before its beat was taken");
+      else if (res_tdata !== res_held_data || res_tlast !== res_held_last)
+        error("RES2: res_tdata or res_tlast changed before the beat was taken");
+    end
+    res_waiting = 1'b0;
+    if (!res_tvalid || output_quiet(cycle) || reset_settling(cycle))
+      return;
+
+    if (reports_pending == 0 || power_items.size() == 0) begin
+      error("RES1: res_tvalid 1 with no residual beat due");
+      return;
+    end
+    if (!res_tready) begin
+      res_waiting = 1'b1;
+      res_held_data = res_tdata;
+      res_held_last = res_tlast;
+      return;
+    end
+
+    idle_cycles = 0;
+    res_beats++;
+    if (res_tdata !== power_items[0].power || res_tlast !== (power_items[0].layer == 3))
+      error($sformatf("RES1: slot %0d residual layer %0d: expected %h last %0d, actual %h last %0d",
+                      power_items[0].slot, power_items[0].layer, power_items[0].power,
+                      power_items[0].layer == 3, res_tdata, res_tlast));
+    void'(power_items.pop_front());
+    reports_pending--;
+    if (reports_pending == 0 && ack_due && ack_deadline == MAX_CYCLES)
+      ack_deadline = cycle + ACK_WINDOW;
+  endfunction
+
+  function automatic void sample_link(int lane);
+    int unused;
+    int settled;
+
+    // Credits and beats before this edge. A credit counts as settled once the design has had
+    // CREDIT_WINDOW edges to pass it to the lane.
+    unused = credits_granted[lane] - beats_received[lane];
+    credit_history[lane][cycle % 16] = credits_granted[lane];
+    settled = credit_history[lane][(cycle + 16 - CREDIT_WINDOW + 1) % 16] - beats_received[lane];
+    if (output_quiet(cycle) || reset_settling(cycle)) begin
+      if (llr_credit[lane] && rst_n)
+        credits_granted[lane]++;
+      return;
+    end
+
+    if (llr_valid[lane]) begin
+      beats_received[lane]++;
+      if (beats_received[lane] > credits_granted[lane])
+        error($sformatf("LLR3: llr%0d_valid without a credit (%0d beats, %0d credits)",
+                        lane, beats_received[lane], credits_granted[lane]));
+    end
+
+    case (link_state[lane])
+      LINK_IDLE: begin
+        if (llr_valid[lane])
+          error($sformatf("LLR2: llr%0d_valid outside a readout", lane));
+        if (llr_avail[lane]) begin
+          int slot;
+
+          slot = llr_items[lane].size() > 0 ? llr_items[lane][0].slot : -1;
+          if (slot < 0)
+            error($sformatf("LLR1: llr%0d_avail 1 with no slot to read out", lane));
+          else if (slot_ack_end[slot] >= cycle || slot > current_slot)
+            error($sformatf("LLR1: llr%0d_avail 1 before slot %0d has its data and ACK", lane, slot));
+          else begin
+            link_state[lane] = LINK_AVAIL;
+            avail_seen[lane] = 1'b1;
+            start_wait[lane] = -1;
+          end
+        end
+      end
+
+      LINK_AVAIL: begin
+        if (llr_valid[lane])
+          error($sformatf("LLR1: llr%0d_valid before llr%0d_start was taken", lane, lane));
+        if (!llr_avail[lane]) begin
+          error($sformatf("LLR1: llr%0d_avail fell before llr%0d_start was taken", lane, lane));
+          link_state[lane] = LINK_IDLE;
+        end
+      end
+
+      LINK_READOUT: begin
+        if (llr_avail[lane])
+          error($sformatf("LLR1: llr%0d_avail 1 after llr%0d_start was taken", lane, lane));
+        if (llr_valid[lane]) begin
+          check_llr_beat(lane, settled);
+        end else begin
+          if (credits_cover[lane])
+            error($sformatf("LLR5: lane %0d slot %0d paused at beat %0d with credits for the rest",
+                            lane, readout_slot[lane], readout_beat[lane]));
+          if (credit_deadline[lane] >= 0 && cycle >= credit_deadline[lane])
+            error($sformatf("LLR6: lane %0d slot %0d beat %0d not sent within 9 edges of its credit",
+                            lane, readout_slot[lane], readout_beat[lane]));
+        end
+        if (link_state[lane] == LINK_READOUT && unused == 0 && llr_credit[lane] && credit_deadline[lane] < 0)
+          credit_deadline[lane] = cycle + CREDIT_WINDOW;
+      end
+
+      default: ;
+    endcase
+
+    // Start is taken at an edge that also samples avail high
+    if (link_state[lane] == LINK_AVAIL && llr_avail[lane] && llr_start[lane]) begin
+      link_state[lane] = LINK_READOUT;
+      readout_slot[lane] = llr_items[lane][0].slot;
+      readout_beat[lane] = 0;
+      readout_total[lane] = slot_beats[readout_slot[lane]][lane];
+      start_taken_at[lane] = cycle;
+      latency_counted[lane] = unused > 0;
+      first_beat_seen[lane] = 1'b0;
+      credits_cover[lane] = 1'b0;
+      credit_deadline[lane] = -1;
+    end
+
+    if (llr_credit[lane] && rst_n)
+      credits_granted[lane]++;
+  endfunction
+
+  function automatic void check_llr_beat(int lane, int settled);
+    llr_item_t expected;
+
+    idle_cycles = 0;
+    llr_beats++;
+    credit_deadline[lane] = -1;
+    if (settled >= readout_total[lane] - readout_beat[lane])
+      credits_cover[lane] = 1'b1;
+    if (!first_beat_seen[lane]) begin
+      first_beat_seen[lane] = 1'b1;
+      if (latency_counted[lane]) begin
+        if (cycle - start_taken_at[lane] != FIRST_LLR_EDGES)
+          error($sformatf("LLR4: lane %0d slot %0d first beat sampled %0d edges after the start, not %0d",
+                          lane, readout_slot[lane], cycle - start_taken_at[lane], FIRST_LLR_EDGES));
+        if (cycle - start_taken_at[lane] > first_llr_worst)
+          first_llr_worst = cycle - start_taken_at[lane];
+      end
+    end
+    if (llr_items[lane].size() == 0 || llr_items[lane][0].slot != readout_slot[lane]) begin
+      error($sformatf("LLR2: lane %0d slot %0d: beat %0d beyond the %0d of the readout",
+                      lane, readout_slot[lane], readout_beat[lane], readout_total[lane]));
+      return;
+    end
+
+    expected = llr_items[lane].pop_front();
+    if (llr_data[lane] !== expected.data || llr_last[lane] !== expected.last)
+      error($sformatf("LLR2: lane %0d slot %0d beat %0d: expected %h last %0d, actual %h last %0d, %s",
+                      lane, expected.slot, expected.beat, expected.data, expected.last,
+                      llr_data[lane], llr_last[lane], llr_difference(expected.data, llr_data[lane], expected.beat)));
+    readout_beat[lane]++;
+    if (expected.last) begin
+      link_state[lane] = LINK_IDLE;
+      avail_seen[lane] = 1'b0;
+      slot_lanes_done[expected.slot]++;
+      if (slot_lanes_done[expected.slot] == LANES && expected.slot == wait_slot)
+        last_llr_edge = cycle;
+    end
+  endfunction
+
+  function automatic void sample_ready_return();
+    if (wait_slot < 0 || last_llr_edge < 0)
+      return;
+    if (ready_rise >= 0) begin
+      if (ready_rise < last_llr_edge - 2)
+        error($sformatf("RE2: re_tready 1 at edge %0d, before slot %0d was read out at edge %0d",
+                        ready_rise, wait_slot, last_llr_edge));
+      wait_slot = -1;
+    end else if (cycle > last_llr_edge + 8) begin
+      error($sformatf("RE2: re_tready still 0 eight edges after slot %0d was read out", wait_slot));
+      wait_slot = -1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+  function automatic bit all_done();
+    if (stream_items.size() > 0 || ack_items.size() > 0 || power_items.size() > 0)
+      return 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (llr_items[lane].size() > 0 || link_state[lane] != LINK_IDLE)
+        return 1'b0;
+    end
+    return rst_n && cleared && !ack_due && reports_pending == 0;
+  endfunction
+
+  function automatic void report();
+    int throughput;
+
+    $display("test %s: %0d cycles, %0d configuration beats, %0d data beats, %0d ACK responses, %0d residual beats, %0d LLR beats, %0d resets",
+             test_name, cycle, configuration_beats, total_data_beats, ack_responses, res_beats, llr_beats, resets_applied);
+    throughput = phase_cycles > 0 ? int'((1000 * phase_beats) / phase_cycles) : 0;
+    if (print_figures && phase_cycles > 0)
+      $display("FIGURE re_per_kcycle %0d", throughput);
+    if (print_figures && test_name == "workload") begin
+      if (first_llr_worst < 0)
+        error("no readout started with a credit already granted");
+      else
+        $display("FIGURE first_llr_cycles %0d", first_llr_worst);
+    end
+    if (throughput_required && throughput < 1000)
+      error($sformatf("data phase ran at %0d RE beats per 1000 cycles, not 1000", throughput));
+  endfunction
+
+  // ==========================================================================
+  // Main loop
+  // ==========================================================================
+  always #(period_ns / 2.0) clk = ~clk;
+
+  initial begin
+    string path;
+    int    drain;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    for (int lane = 0; lane < LANES; lane++) begin
+      link_state[lane] = LINK_IDLE;
+      credits_granted[lane] = 0;
+      beats_received[lane] = 0;
+      readout_slot[lane] = -1;
+      readout_beat[lane] = 0;
+      readout_total[lane] = 0;
+      start_taken_at[lane] = 0;
+      latency_counted[lane] = 1'b0;
+      first_beat_seen[lane] = 1'b0;
+      start_wait[lane] = -1;
+      avail_seen[lane] = 1'b0;
+      credits_cover[lane] = 1'b0;
+      credit_deadline[lane] = -1;
+      for (int index = 0; index < 16; index++)
+        credit_history[lane][index] = 0;
+    end
+    for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+      slot_reserved[slot] = 0;
+      slot_data_end[slot] = MAX_CYCLES;
+      slot_ack_end[slot] = MAX_CYCLES;
+      slot_lanes_done[slot] = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        slot_beats[slot][lane] = 0;
+    end
+    choose_settings();
+    path = {"tests/cases/", test_name, ".txt"};
+    load_case(path);
+
+    // Power-on reset
+    reset_left = reset_cycles;
+    reset_start = 0;
+    drain = 0;
+
+    // Inputs change at the falling edge and everything is judged a quarter cycle before the
+    // rising edge, so the bench never races the design's own registers.
+    while (errors < MAX_ERRORS) begin
+      @(negedge clk);
+      advance_stream();
+      drive_reset();
+      offer_beat();
+      drive_ack();
+      drive_residual();
+      drive_links();
+
+      #(period_ns / 4.0);
+      sample_reset();
+      sample_stream();
+      sample_ack();
+      sample_residual();
+      for (int lane = 0; lane < LANES; lane++)
+        sample_link(lane);
+      sample_ready_return();
+
+      cycle++;
+      idle_cycles++;
+      if (errors > 0 && errors >= MAX_ERRORS)
+        break;
+      if (cycle >= MAX_CYCLES) begin
+        error("watchdog: the run did not finish");
+        break;
+      end
+      if (idle_cycles >= IDLE_LIMIT) begin
+        error($sformatf("watchdog: no transfer for %0d cycles (%0d stream records, %0d ACK, %0d residual, %0d/%0d/%0d/%0d LLR beats left)",
+                        IDLE_LIMIT, stream_items.size(), ack_items.size(), power_items.size(),
+                        llr_items[0].size(), llr_items[1].size(), llr_items[2].size(), llr_items[3].size()));
+        break;
+      end
+      if (all_done())
+        drain++;
+      if (drain >= DRAIN_CYCLES)
+        break;
+    end
+
+    report();
+    if (errors > 0)
+      $display("BENCH FAIL: %0d errors", errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1 @@
+tb/aic_tb.sv

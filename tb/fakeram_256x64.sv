@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram_256x64.sv : testbench model of the 256x64 kit SRAM
+// ============================================================================
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0]  wd_in,
+  output logic [63:0]  rd_out
+);
+
+  logic [63:0] mem [0:255];
+
+  // A write replaces the word, where the kit's model ORs it into the old one.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
