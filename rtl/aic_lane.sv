@@ -1,7 +1,9 @@
 // ============================================================================
 // aic_lane.sv : lane partition, demap and de-rate-match
 // ============================================================================
-module aic_lane #(
+module aic_lane
+  import aic_pkg::*;
+#(
   parameter int QUEUE_DEPTH = 8
 ) (
   input  logic         clk,
@@ -27,6 +29,249 @@ module aic_lane #(
   output logic [3:0]   scan_out
 );
 
-  // PORT SKELETON: body to be written
+  // Port and control
+  logic        reset;
+  logic        start;
+  logic        credit;
+  logic        accepting_next;
+  logic        beat_take;
+  logic        beat_valid;
+  logic [1:0]  beat_kind;
+  logic [63:0] beat_data;
+  logic        release_accepted;
+  logic        port_busy;
+  logic        hold;
+  logic        base_busy;
+  logic [4:1]  stage_load;
+  logic        stage3_data;
+  logic        stage4_data;
+  logic        stage4_release;
+  logic        config_written;
+  logic [7:0]  stream_active;
+  logic [14:0] ncb;
+  logic [14:0] ncb_prime;
+  logic [13:0] k0_prime;
+  logic [13:0] filler_start;
+  logic [13:0] filler_length;
+  logic [15:0] n_re;
+  logic        take_start;
+  logic        merge_phase;
+  logic        clear_write;
+  logic [7:0]  clear_address;
+  logic        readout_idle;
+
+  // Streams
+  logic [7:0][10:0] word;
+  logic [7:0][2:0]  byte_index;
+  logic [7:0]       word_change;
+  logic [7:0][7:0]  llr;
+  logic [7:0]       send;
+  logic [7:0]       accept;
+  logic [7:0]       gather_valid;
+  logic [7:0][10:0] gather_word;
+  logic [7:0][7:0]  gather_mask;
+  logic [7:0][63:0] gather_data;
+  logic [7:0][79:0] entry;
+  logic [7:0][2:0]  entry_bank;
+
+  // Banks
+  logic [7:0][7:0]  bank_accepted;
+  logic [7:0]       bank_stall;
+  logic [7:0][63:0] bank_data;
+  logic [7:0]       bank_idle;
+  logic [7:0]       read_select;
+  logic [7:0]       read_address;
+  logic [7:0]       zero_select;
+  logic [7:0]       zero_address;
+
+  // Chains are stitched in the layout.
+  assign scan_out = '0;
+
+  // --------------------------------------------------------------------------
+  // Port and control
+  // --------------------------------------------------------------------------
+  aic_lane_port u_port (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .reset            (reset),
+    .in_valid         (in_valid),
+    .in_kind          (in_kind),
+    .in_data          (in_data),
+    .in_ready         (in_ready),
+    .llr_start        (llr_start),
+    .llr_credit       (llr_credit),
+    .start            (start),
+    .credit           (credit),
+    .accepting_next   (accepting_next),
+    .beat_take        (beat_take),
+    .beat_valid       (beat_valid),
+    .beat_kind        (beat_kind),
+    .beat_data        (beat_data),
+    .release_accepted (release_accepted),
+    .busy             (port_busy)
+  );
+
+  aic_lane_control u_control (
+    .clk              (clk),
+    .reset            (reset),
+    .beat_valid       (beat_valid),
+    .beat_kind        (beat_kind),
+    .beat_index       (beat_data[63:60]),
+    .beat_value       (beat_data[15:0]),
+    .release_accepted (release_accepted),
+    .port_busy        (port_busy),
+    .beat_take        (beat_take),
+    .accepting_next   (accepting_next),
+    .hold             (hold),
+    .base_busy        (base_busy),
+    .stage_load       (stage_load),
+    .stage3_data      (stage3_data),
+    .stage4_data      (stage4_data),
+    .stage4_release   (stage4_release),
+    .config_written   (config_written),
+    .stream_active    (stream_active),
+    .ncb              (ncb),
+    .ncb_prime        (ncb_prime),
+    .k0_prime         (k0_prime),
+    .filler_start     (filler_start),
+    .filler_length    (filler_length),
+    .n_re             (n_re),
+    .coalescers_empty (!(|gather_valid)),
+    .banks_idle       (&bank_idle),
+    .start            (start),
+    .readout_idle     (readout_idle),
+    .avail            (llr_avail),
+    .take_start       (take_start),
+    .merge_phase      (merge_phase),
+    .clear_write      (clear_write),
+    .clear_address    (clear_address)
+  );
+
+  // --------------------------------------------------------------------------
+  // Demapper and positions
+  // --------------------------------------------------------------------------
+  aic_lane_demapper u_demapper (
+    .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
+    .stage_load (stage_load),
+    .sample_i   (beat_data[15:0]),
+    .sample_q   (beat_data[31:16]),
+    .scale      (beat_data[39:32]),
+    .descramble (beat_data[63:56]),
+    .llr        (llr)
+  );
+
+  aic_lane_position u_position (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .config_written (config_written),
+    .ncb_prime      (ncb_prime),
+    .k0_prime       (k0_prime),
+    .filler_start   (filler_start),
+    .filler_length  (filler_length),
+    .n_re           (n_re[14:0]),
+    .stream_active  (stream_active),
+    .base_busy      (base_busy),
+    .stage_load     (stage_load),
+    .data_at_stage3 (stage3_data),
+    .re_index       (beat_data[53:40]),
+    .word           (word),
+    .byte_index     (byte_index),
+    .word_change    (word_change)
+  );
+
+  // --------------------------------------------------------------------------
+  // Coalescers
+  // --------------------------------------------------------------------------
+  for (genvar stream = 0; stream < MAX_QM; stream++) begin : g_stream
+    aic_lane_coalescer u_coalescer (
+      .clk          (clk),
+      .reset        (reset),
+      .scan_en      (scan_en),
+      .hold         (hold),
+      .present      (stage4_data && stream_active[stream]),
+      .flush        (stage4_release),
+      .word_change  (word_change[stream]),
+      .word         (word[stream]),
+      .byte_index   (byte_index[stream]),
+      .llr          (llr[stream]),
+      .accept       (accept[stream]),
+      .send         (send[stream]),
+      .gather_valid (gather_valid[stream]),
+      .gather_word  (gather_word[stream]),
+      .gather_mask  (gather_mask[stream]),
+      .gather_data  (gather_data[stream])
+    );
+
+    assign entry[stream]      = {gather_word[stream][10:3], gather_mask[stream], gather_data[stream]};
+    assign entry_bank[stream] = gather_word[stream][2:0];
+  end
+
+  // A word that finds no slot holds the whole pipeline, stages 1 to 4 and
+  // the coalescers alike, so the order of sending never changes.
+  always_comb begin
+    accept = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      accept = accept | bank_accepted[bank];
+    end
+  end
+
+  assign hold = |bank_stall;
+
+  // --------------------------------------------------------------------------
+  // Banks
+  // --------------------------------------------------------------------------
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [7:0] bank_send;
+
+    for (genvar stream = 0; stream < MAX_QM; stream++) begin : g_stream
+      assign bank_send[stream] = send[stream] && (entry_bank[stream] == 3'(bank));
+    end
+
+    aic_lane_bank #(
+      .QUEUE_DEPTH (QUEUE_DEPTH)
+    ) u_bank (
+      .clk             (clk),
+      .reset           (reset),
+      .scan_en         (scan_en),
+      .entry           (entry),
+      .send            (bank_send),
+      .accepted        (bank_accepted[bank]),
+      .stall           (bank_stall[bank]),
+      .merge_phase     (merge_phase),
+      .clear_write     (clear_write),
+      .clear_address   (clear_address),
+      .readout_read    (read_select[bank]),
+      .readout_address (read_address),
+      .readout_zero    (zero_select[bank]),
+      .zero_address    (zero_address),
+      .read_data       (bank_data[bank]),
+      .idle            (bank_idle[bank])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Readout
+  // --------------------------------------------------------------------------
+  aic_lane_readout u_readout (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .take_start   (take_start),
+    .credit       (credit),
+    .ncb          (ncb),
+    .idle         (readout_idle),
+    .read_select  (read_select),
+    .read_address (read_address),
+    .zero_select  (zero_select),
+    .zero_address (zero_address),
+    .bank_data    (bank_data),
+    .llr_valid    (llr_valid),
+    .llr_last     (llr_last),
+    .llr_data     (llr_data)
+  );
 
 endmodule

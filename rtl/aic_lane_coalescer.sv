@@ -1,0 +1,75 @@
+// ============================================================================
+// aic_lane_coalescer.sv : gathers one stream's LLRs into words
+// ============================================================================
+module aic_lane_coalescer (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        hold,
+
+  // Stage 4
+  input  logic        present,
+  input  logic        flush,
+  input  logic        word_change,
+  input  logic [10:0] word,
+  input  logic [2:0]  byte_index,
+  input  logic [7:0]  llr,
+
+  // Send
+  input  logic        accept,
+  output logic        send,
+  output logic        gather_valid,
+  output logic [10:0] gather_word,
+  output logic [7:0]  gather_mask,
+  output logic [63:0] gather_data
+);
+
+  logic done;
+  logic blocked;
+  logic start_word;
+  logic update;
+  logic gather_clock;
+
+  // While the pipeline holds, stage 4 repeats its LLR, and merging it again
+  // changes nothing. The done flag keeps an accepted word from going twice.
+  assign send       = gather_valid && (flush || (present && word_change)) && !done;
+  assign blocked    = send && !accept;
+  assign start_word = !gather_valid || send;
+  assign update     = present && !blocked;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gather_valid <= 1'b0;
+      done         <= 1'b0;
+    end else begin
+      if (flush && !blocked) begin
+        gather_valid <= 1'b0;
+      end else if (update) begin
+        gather_valid <= 1'b1;
+      end
+      done <= hold && (done || (send && accept));
+    end
+  end
+
+  aic_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (reset || update),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clock)
+  );
+
+  always_ff @(posedge gather_clock) begin
+    if (start_word) begin
+      gather_word <= word;
+      gather_mask <= 8'b1 << byte_index;
+    end else begin
+      gather_mask <= gather_mask | (8'b1 << byte_index);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      if (byte_index == 3'(lane)) begin
+        gather_data[8*lane +: 8] <= llr;
+      end
+    end
+  end
+
+endmodule
