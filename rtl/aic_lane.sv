@@ -4,7 +4,10 @@
 module aic_lane
   import aic_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  // Each stream owns every eighth slot of a bank queue, so a depth of 16
+  // gives each stream two slots. At 8 the bench's workload stalls when one
+  // stream sends twice to a bank before its first word is taken.
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
