@@ -72,7 +72,6 @@ var
   macro_stage    : Stage;
   combine_stage  : Stage;
   sum            : Sum;
-  write_back     : Sum;
   memory         : array [Word] of Llr;
   shadow         : array [Word] of Llr;
   shadow_count   : array [Word] of Ordinal;
@@ -147,7 +146,6 @@ begin
   rebase_stage(macro_stage, word, offset);
   rebase_stage(combine_stage, word, offset);
   rebase_sum(sum, word, offset);
-  rebase_sum(write_back, word, offset);
   shadow_count[word] := shift(shadow_count[word], offset);
 end;
 
@@ -158,8 +156,7 @@ begin
        & !address_stage.valid
        & !macro_stage.valid
        & !combine_stage.valid
-       & !sum.valid
-       & !write_back.valid;
+       & !sum.valid;
 end;
 
 -- Cycles left before the pipeline drains if nothing more arrives, counted
@@ -173,7 +170,6 @@ begin
   if macro_stage.valid   then total := total + 5; endif;
   if combine_stage.valid then total := total + 4; endif;
   if sum.valid           then total := total + 3; endif;
-  if write_back.valid    then total := total + 2; endif;
   if port.command = Write then total := total + 1; endif;
   return total;
 end;
@@ -196,8 +192,7 @@ begin
   return (address_stage.valid & address_stage.entry.word = word)
        | (macro_stage.valid & macro_stage.entry.word = word)
        | (combine_stage.valid & combine_stage.entry.word = word)
-       | (sum.valid & sum.word = word)
-       | (write_back.valid & write_back.word = word);
+       | (sum.valid & sum.word = word);
 end;
 
 -- A chained entry needs no port cycle, so it issues beside a write-back.
@@ -208,7 +203,7 @@ begin
   elsif chained() then
     return true;
   endif;
-  return !write_back.valid & !pending(queue[0].word);
+  return !(sum.valid & !(combine_stage.valid & combine_stage.follow)) & !pending(queue[0].word);
 end;
 
 function pops() : 0 .. 1;
@@ -253,12 +248,11 @@ begin
     head := queue[0];
   endif;
 
-  -- write-back register
-  old_write := write_back;
+  -- write-back straight from the sum
   if sum.valid & !(combine_stage.valid & combine_stage.follow) then
-    write_back := sum;
+    old_write := sum;
   else
-    clear_sum(write_back);
+    clear_sum(old_write);
   endif;
 
   -- combine
@@ -353,7 +347,6 @@ begin
   clear_stage(macro_stage);
   clear_stage(combine_stage);
   clear_sum(sum);
-  clear_sum(write_back);
   for word : Word do
     memory[word] := 0;
     shadow[word] := 0;
@@ -411,9 +404,6 @@ invariant "drained memory matches the shadow"
   drained() -> forall word : Word do
                  memory[word] = shadow[word] & shadow_count[word] = 0
                end;
-
-invariant "one sum in flight for each word"
-  write_back.valid & sum.valid -> write_back.word != sum.word;
 
 cover "w0, w1, w0 holds the third entry"
   fill > 0
