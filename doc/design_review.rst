@@ -32,8 +32,8 @@ following table.
        the release, and holes stay clear in the byte mask. Each stream then
        sends at most one word per 8 RE indices (block specification, section
        7.4).
-     - Bench run ``aligned``, with ``FIGURE re_per_kcycle`` at 1000
-       (planned).
+     - Bench run ``aligned``, with ``FIGURE re_per_kcycle`` at 1000 (run,
+       passed).
    * - R2
      - high
      - After the last data or replayed RE, each stream's partial word stays
@@ -42,9 +42,9 @@ following table.
        slot's cleared buffer.
      - The release beat flushes all coalescers, and ``llr_avail`` waits
        until the coalescers, the queues and the bank pipelines are empty.
-     - Bench run ``back_to_back``, two slots with partial final words and no
-       configuration between them, and the buffer check of all bench runs
-       (planned).
+     - Bench run ``back_to_back``, consecutive slots with partial final words
+       and no configuration between them, and the buffer check of all bench
+       runs (run, passed).
    * - R3
      - high
      - 192 reserved REs a layer and a 1-bit ACK that needs about 96.
@@ -55,28 +55,33 @@ following table.
        and the canceller works on those alone. The other reserved REs are
        replayed to their lanes as data, as on DTX.
      - Bench runs ``ack_subset`` and ``dtx``, checked against the model
-       (planned).
+       (run, passed).
    * - R4
      - high
      - QPSK with both streams in one bank and entries for words w0, w1, w0.
        The third entry reads w0 while the first sum for w0 still waits for the
        single port. It misses that sum, and its stale result overwrites the
        first write-back. One LLR is lost.
-     - Each merge read compares its word with the words in the read, combine
-       and write-back stages, and either takes the pending sum or waits.
-       Write-back has priority over merge reads.
+     - A head entry for the word issued in the cycle before chains onto the
+       sum with no read. Any other merge read waits while its word is in the
+       macro-read, combine or sum stage. Write-back has priority over merge
+       reads (block specification, section 7.6).
      - Murphi bank pipeline model with w0, w1, w0 reachable, run by ``make
-       model``, and bench run ``same_word`` (planned).
+       model`` (run, passed, with the difference given in the block
+       specification, section 16.2), and bench run ``same_word`` (run,
+       passed).
    * - R5
      - medium
      - Qm 8 with aligned streams sends eight entries to one queue in one
        cycle. With a depth of 4 the lane stalls about half of each 8-cycle
        window, near 500 RE per kcycle.
-     - ``QUEUE_DEPTH`` is chosen from 8 to 16 by the trial synthesis and set
-       as the default of ``aic_lane``, since a hardened block takes no
-       parameter override.
-     - Bench runs ``aligned`` and ``workload`` at the chosen depth, and the
-       trial synthesis run record with counts at depths 8 and 16 (planned).
+     - Each stream owns every eighth slot of a bank queue. This per-stream
+       queue needs two slots per stream and bank, so ``QUEUE_DEPTH`` is 16,
+       the default of ``aic_lane``, chosen after the bench's workload and
+       pressure runs stalled at 8 and 12 (block specification, section 10).
+     - Bench runs ``aligned``, ``workload`` and ``pressure`` at depth 16,
+       with ``FIGURE re_per_kcycle`` at 1000 (run, passed), and the trial
+       synthesis run record with counts at depths 8 and 16 (run).
    * - R6
      - medium
      - Each link had two spine registers but was counted with one. The first
@@ -86,16 +91,17 @@ following table.
        and credit from their input register straight to the lane, and the
        readout arbiter ahead of the bank address register. The count is 8
        with one spare.
-     - Bench run ``workload``, with ``FIGURE first_llr_cycles`` over all
-       four links (planned).
+     - Bench run ``workload``, with ``FIGURE first_llr_cycles`` at 8 over
+       all four links (run, passed).
    * - R7
      - medium
      - A gate enable register that starts at 0 is reset to 0, the gate stays
        closed, and the registers behind it (``llr_valid``, for example) keep
        their power-up value through reset.
      - All clock gates are open while reset is asserted.
-     - Bench run ``reset`` from a random start state, the four-state reset
-       simulation, and the netlist bench of the sign-off run (planned).
+     - Bench run ``reset``, at the minimum length in mid-traffic (run,
+       passed). The four-state reset simulation and the netlist bench of the
+       sign-off run from random starts (planned).
    * - R8
      - medium
      - ``scan_in`` and ``scan_out`` bits wired straight to lane pins have no
@@ -117,8 +123,9 @@ following table.
        specification, section 14). The trial synthesis at depths 8 and 16
        replaces the estimates before the die, the pins, the H-tree and the
        grid are fixed.
-     - Trial synthesis run record, and the floorplan check of utilization at
-       54% (planned).
+     - Trial synthesis run record (run, with counts well above the estimates,
+       so the outlines must be derived again), and the floorplan check of
+       utilization at 54% (planned).
    * - R10
      - medium
      - Each branch below the H-tree centre is about 360 ps, and OCV on them
@@ -156,10 +163,18 @@ following table.
 2. Status of the covers
 =======================
 
-At this revision none of the covers has run, and each is marked planned.
-The bench runs, the Murphi models and the trial synthesis come with the first
-landing of the RTL. Flat timing, the hold-buffer share script, the IR checks
-and the scan shift simulation come with the first full pass through routing.
-A cover is marked run once its record is kept under ``runs/``. The Murphi LLR
-link model checks the credit rules of the interface rather than a finding, so
-it appears in no row.
+The ten bench runs pass on the RTL at ``QUEUE_DEPTH`` 16 in
+``signoff run signoff/aic.toml --only lock,design,bench``. Both Murphi models
+pass in ``make model``. The trial synthesis has run at depths 8 and 16. These
+covers are marked run. Flat timing, the hold-buffer share script, the IR
+checks, the scan shift simulation, the four-state reset simulation and the
+netlist bench need a layout or a netlist, and they stay planned until the
+first full pass through routing. A cover is marked run once its record is
+kept under ``runs/`` or its command has passed. The Murphi LLR link model
+checks the credit rules of the interface rather than a finding, so it appears
+in no row.
+
+The queue structure of finding R5 changed after the review, from a queue in
+which any stream can write any slot to one in which each stream owns its
+slots, and the depth rose to 16. The change is covered by the bench runs
+above and has had no review of its own.

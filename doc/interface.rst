@@ -318,15 +318,18 @@ any effect on the port.
 Rule  Relation
 ====  =======================================================================
 RE1   ``re_tready`` is 1 at each edge from f to t, for any legal
-      configuration. The testbench prints ``FIGURE re_per_kcycle N``, the RE
-      beats taken per 1000 edges of the data phase with ``re_tvalid`` held at
-      1, and the specification's goal is 1000.
+      configuration. The testbench prints ``FIGURE re_per_kcycle N``, the
+      data beats taken per 1000 edges from edge f to edge t inclusive, over
+      the runs that hold ``re_tvalid`` at 1. The specification's goal is
+      1000.
 RE2   ``re_tready`` is 0 at each edge from t + 1 to l - 3, that is, until all
       four lanes have sent their last LLR beat of the slot. It is 1 again at
       some edge no later than l + 8.
-RE3   After a configuration beat is taken, ``re_tready`` can stay 0 while the
-      lanes take the forwarded register and recompute their stream bases.
-      No rate is specified before edge f.
+RE3   After the last beat of a configuration packet, and before edge f of a
+      slot that has no packet, ``re_tready`` is 0 until every lane has taken
+      its last beat at least 12 edges before and all four lanes show
+      ``in_ready``. Within a packet beats can be taken at consecutive edges.
+      No other rate is specified before edge f.
 ====  =======================================================================
 
 3.2 ACK port
@@ -385,20 +388,23 @@ LLR1  ``llrN_avail`` stays 1 until edge s and is 0 from edge s + 1 until the
 LLR2  A readout sends exactly ceil(Ncb / 16) beats in position order, with
       ``llrN_last`` = 1 on the last beat only. ``llrN_last`` and
       ``llrN_data`` carry meaning only at edges with ``llrN_valid`` = 1.
-LLR3  Each edge at which ``llrN_credit`` = 1 and ``rst_n`` = 1 grants one
-      credit. Credits count from the last reset (rule RST6) and carry over
-      from slot to slot. The beats sampled from edge k + 2 of the last reset
-      up to any edge e never outnumber the credits counted at edges before
-      e.
+      ``llrN_data`` has no reset and can be unknown at other edges.
+LLR3  Each edge at which ``llrN_credit`` = 1 grants one credit, except the
+      edges that rule RST6 drops. Credits count from the last reset and
+      carry over from slot to slot. The beats sampled from edge k + 2 of
+      the last reset up to any edge e never outnumber the credits counted at
+      edges before e.
 LLR4  If an unused credit was sampled before edge s, then v = s + 8. The
       testbench prints ``FIGURE first_llr_cycles N``, the largest v - s over
-      all readouts of all four links, and the specification's limit is 9.
+      the readouts of all four links that had such a credit, and the
+      specification's limit is 9.
 LLR5  When the unused credits cover the rest of a readout, its beats are
       sampled at consecutive edges.
 LLR6  When a readout waits only for a credit, and that credit is sampled at
       edge c, the next beat is sampled no later than edge c + 9.
 LLR7  The decoder must keep the credits it has granted, less the beats it has
-      received, at 255 or fewer. Beyond that the behaviour is unspecified.
+      received, at 255 or fewer, because the lane counts them in 8 bits.
+      Beyond that the behaviour is unspecified.
 ====  =======================================================================
 
 The count of rule LLR4 is made of eight registers, one per edge from s to
@@ -413,7 +419,9 @@ register.
 The spine sends all four lanes the same sequence of beats for a slot, except
 that each lane receives only the registers of its layer. The sequence is the
 forwarded configuration beats, the data REs in ascending RE index, the
-replayed REs in ascending RE index, and one release beat. At the lane's pins
+replayed REs in ascending RE index, and one release beat. A beat leaves the
+spine's beat queue of 4 entries only when every lane has taken the one
+before, so the four lanes stay in step. At the lane's pins
 the link rules LLR1 to LLR7 hold with ``llr_`` in place of ``llrN_``, with the
 counts of rule IN4.
 
@@ -422,13 +430,15 @@ Rule  Relation
 ====  =======================================================================
 IN1   The spine holds ``in_valid``, ``in_kind`` and ``in_data`` until the
       beat is taken.
-IN2   With ``QUEUE_DEPTH`` of 8 or more and a legal configuration,
-      ``in_ready`` is 1 at each edge from the one that takes the slot's
-      first data RE to the one that takes its release. It can be 0 during
-      reset and the bank clear, and for at most 12 edges after a
-      configuration beat.
-IN3   Between the release and the lane's last LLR beat, the spine offers the
-      lane no beat.
+IN2   With ``QUEUE_DEPTH`` of 16 and a legal configuration, ``in_ready`` is
+      1 at each edge from the one that takes the slot's first data RE to the
+      one that takes its release. It can be 0 during reset and the bank
+      clear, and for at most 12 edges after a configuration beat, while the
+      lane recomputes its stream bases. A configuration beat is taken only
+      when the lane's position stages are empty.
+IN3   ``in_ready`` is 0 from the edge after the release is taken until the
+      lane's readout of the slot has ended. The spine offers the lane no beat
+      in that time.
 IN4   At the lane's pins the first beat is sampled 5 edges after the edge
       that samples ``llr_start`` with ``llr_avail`` = 1, and a beat that
       waits only for a credit is sampled no later than 6 edges after the
@@ -459,9 +469,11 @@ configuration beat by the time at which it is taken.
 Configuration beat                             Effect
 =============================================  ==============================
 taken before edge f                            applies to this slot
-taken after edge f, up to edge t               taken and ignored
+taken after edge f, up to edge t               taken and ignored, without
+                                               a stall
 taken after the readouts of a slot             applies to the next slot
 two beats to one register before edge f        the later one holds
+address with bits [15:12] or [7:4] not 0       taken and ignored
 address that names no register                 taken and ignored
 ``re_tlast`` = 1 on a configuration beat       no effect on the slot
 =============================================  ==============================
@@ -532,8 +544,9 @@ in the following table or stated to be free.
        ACK3). The release, the readouts and the next slot's data phase go on.
    * - M9
      - A configuration beat after edge f
-     - Taken and ignored (section 4). It is not counted as an RE and does not
-       end the slot, even with ``re_tlast`` = 1.
+     - Taken and ignored (section 4), with ``re_tready`` still 1 at the next
+       edge (rule RE1). It is not counted as an RE and does not end the slot,
+       even with ``re_tlast`` = 1.
    * - M10
      - The rerun reads the hold SRAM that the data phase wrote
      - The rerun starts after the response and reads each word after it has
@@ -541,10 +554,14 @@ in the following table or stated to be free.
        the hold SRAMs only after the readouts (rule RE2). Nothing of this is
        seen at the ports.
    * - M11
-     - Words arrive faster than a bank can combine them
-     - This happens only with ``QUEUE_DEPTH`` below 8 or an illegal
-       configuration. The lane holds its whole pipeline with ``in_ready`` at
-       0, and the results are unchanged (case M1). Only the throughput falls.
+     - A stream's word finds no free slot of its own in its bank's queue
+     - The lane holds its whole pipeline with ``in_ready`` at 0 until the
+       slot is free, and the results are unchanged (case M1). Only the
+       throughput falls. With ``QUEUE_DEPTH`` of 16 no bench run holds in
+       the data phase (rule IN2), and at depths of 8 and 12 the workload and
+       pressure runs did. Outside the data phase a hold is allowed, for
+       example where replayed REs send more words to one bank than it can
+       combine.
 
 6. Reset
 ========
@@ -573,9 +590,9 @@ RST4  ``res_tvalid``, ``llrN_avail`` and ``llrN_valid`` are 0 at each edge
 RST5  ``re_tready`` is 1 again at some edge from k + L + 256 to
       k + L + 272, once the lanes have cleared their banks. A beat offered
       from edge k + L on waits until then.
-RST6  Credits restart at 0. A credit sampled at an edge with ``rst_n`` = 1
-      counts, from edge k + L on. Credits sampled at edges k to k + L - 1 are
-      dropped.
+RST6  Credits restart at 0. A credit sampled at an edge from k + L on,
+      the first edge with ``rst_n`` = 1, counts. Credits sampled at edges k
+      to k + L - 1 are dropped.
 RST7  A start sampled from edge k + 1 until ``llrN_avail`` next rises is
       ignored.
       A response offered from edge k + L on waits for a slot that reserves

@@ -36,10 +36,12 @@ A slot is processed in five phases. All four lanes take part in every phase.
 3. ACK. If the slot reserves at least one RE, ``ack_ready`` is asserted after
    the last data beat and exactly one ACK response is taken. A slot that
    reserves no RE skips phases 3 and 4.
-4. Rerun. The top reruns the slot's reserved REs in RE order. An ACK RE is
-   cancelled and its residual power accumulated, and its data positions stay
-   at zero. Every other reserved RE (all of them on DTX) goes to its lane as a
-   replayed RE. After ACK bits, four residual-power beats leave on ``res_``.
+4. Rerun. The top steps the RE index from 0 to the slot's last reserved RE
+   and picks out the reserved REs in RE order. An ACK RE is cancelled and
+   its residual power accumulated, and its data positions stay at zero.
+   Every other reserved RE (all of them on DTX) goes to its lane as a
+   replayed RE. After ACK bits, four residual-power beats leave on
+   ``res_``.
 5. Release and readout. The top sends every lane a release beat. Each lane
    flushes its coalescers, drains its queues and bank pipelines, and then
    asserts ``llrN_avail``. After ``llrN_start`` the lane streams its buffer
@@ -58,13 +60,23 @@ A configuration beat writes one 32-bit register. The register address is in
 ``re_tdata[175:160]`` and the value in ``re_tdata[31:0]``. Other bits are
 ignored. Registers keep their values across slots and are cleared by reset.
 
-The address holds a target in bits [11:8] and an index in bits [3:0]. Targets
-0 to 3 are the layers and target 4 holds the common registers. A beat to any
-other address is taken and ignored. A configuration beat that arrives during
-the data phase (after the slot's first data beat) is taken and ignored.
+The address holds a target in bits [11:8] and an index in bits [3:0], and
+bits [15:12] and [7:4] must be 0. Targets 0 to 3 are the layers and target 4
+holds the common registers. A beat to any other address, or to an index that
+names no register, is taken and ignored. A configuration beat that arrives
+during the data phase (after the slot's first data beat) is taken and
+ignored, and it costs the data phase no cycle.
+
+The beats of a packet can be taken on consecutive cycles. After the packet's
+last beat, and before the first beat of a slot that has no packet,
+``re_tready`` stays low until the lanes have taken every forwarded beat at
+least 12 cycles before and all four lanes show ``in_ready``. This covers the
+9 cycles in which a lane recomputes its stream bases (section 7.1), so the
+data phase starts without a stall.
 
 The layer registers are listed in the following table. The first six are
-forwarded to the layer's lane, which holds them (section 7.1).
+forwarded to the layer's lane as the whole 32-bit value, and the lane keeps
+the bits of the table (section 7.1).
 
 =====  ================  =====  ============================================
 index  name              bits   meaning
@@ -89,7 +101,8 @@ index  name              bits   meaning
 4..7   RUN0..RUN3        31:0   reserved-RE runs, section 5
 =====  ================  =====  ============================================
 
-The reset value of QM is 2 and of every other register 0.
+The reset value of QM is 2 and of every other register 0. N_RE is forwarded
+to every lane as its whole 32-bit value.
 
 3.2 Legal configurations
 ------------------------
@@ -106,6 +119,9 @@ power (but never a hang or a lost handshake).
 * The runs are in ascending RE order, do not overlap, lie below N_RE, and
   hold at most 768 REs together.
 * ACK_RE_1BIT and ACK_RE_2BIT are at most the number of reserved REs.
+
+The top treats a QM value other than 4, 6 or 8 as 2 when it scrambles and
+builds the ACK symbol.
 
 4. Data beats
 =============
@@ -152,7 +168,13 @@ in a run and G_left ACK REs still to place:
 * G_left then falls by the number chosen, and a run met with G_left = 0 has
   no ACK RE.
 
-The ACK REs are numbered m = 0, 1, ... in RE order. On DTX there is no ACK RE.
+The ACK REs are numbered m = 0, 1, ... in RE order. On DTX, or with G = 0,
+there is no ACK RE.
+
+At most one run is spaced, because the first run met with
+0 < G_left < m_run takes every ACK RE that is left. The top therefore needs
+one division per slot, a 10-step division of m_run by G_left between the
+response and the rerun.
 
 6. Top operation
 ================
@@ -201,8 +223,9 @@ overflow for a legal configuration.
 
 After an ACK response with ACK bits, the residual stream sends four beats,
 ``res_tdata`` = P_0, P_1, P_2 and P_3, with ``res_tlast`` on the fourth. On
-DTX no residual beat is sent. The ACK unit takes no new response while the
-previous report is still waiting on ``res_tready``.
+DTX no residual beat is sent. A response with ACK bits and G = 0 still sends
+four beats, all 0, and every reserved RE is replayed. The ACK unit takes no
+new response while the previous report is still waiting on ``res_tready``.
 
 6.4 ACK port
 ------------
@@ -210,8 +233,24 @@ previous report is still waiting on ``res_tready``.
 ``ack_data[1:0]`` gives the response: 1 for a 1-bit ACK in o0, 2 for a 2-bit
 ACK in o0 and o1, and 0 or 3 for DTX. Bits [15:4] are ignored.
 ``ack_ready`` is high from the cycle after the slot's last data beat has been
-taken until the response is taken, and low at every other time. A response
-offered while ``ack_ready`` is low waits.
+taken until the response is taken, except while a residual report is still
+waiting, and low at every other time. A response offered while ``ack_ready``
+is low waits.
+
+6.5 Lane beats and rerun
+------------------------
+
+The spine sends beats to the lanes through a beat queue of 4 entries. A beat
+leaves the queue only when every lane has taken the previous one, so the four
+lanes stay in step. A forwarded register goes to its own lane only, and data,
+replayed and release beats go to all four.
+
+The rerun steps the RE index from 0 to the slot's last reserved RE, one index
+per cycle, and holds while the beat queue has no room for the replayed REs in
+flight. The hold SRAMs are read in the order in which they were written. The
+slot's last hold word is written even when it is only partly filled, and its
+unused samples hold whatever the word register held before. They are never
+read.
 
 7. Lane operation
 =================
@@ -233,9 +272,12 @@ in_kind  kind            in_data
 =======  ==============  ====================================================
 
 The lane's register indices are those of the layer registers 0 to 5, and 6
-for N_RE, which the top sends to every lane. After a configuration beat the
-lane computes its stream bases (section 7.3) and holds ``in_ready`` low for
-at most 12 cycles.
+for N_RE, which the top sends to every lane. The lane takes a configuration
+beat only when its position stages are empty. It computes the stream bases of
+section 7.3 in the 9 cycles after the last configuration beat, and data,
+replayed and release beats wait in its port registers meanwhile, so
+``in_ready`` can fall. ``in_ready`` is low from the cycle after a release
+beat is taken until the readout of that slot has ended.
 
 7.2 Demapper
 ------------
@@ -286,29 +328,95 @@ The buffer is zero after the clear that follows reset, and each word is
 cleared as it is read out, so a position that no LLR reached reads as zero.
 This includes fillers and the ACK REs' positions.
 
-A readout sends ceil(Ncb / 16) beats. Beat k holds the LLRs of positions
-16k + t in ``llr_data[8t+7:8t]``, for t = 0 .. 15, and the last beat has
-``llr_last`` = 1. Each beat takes one credit.
+A readout sends ceil(Ncb / 16) beats, with k = 0 .. (Ncb - 1) >> 4. Beat k
+holds the LLRs of positions 16k + t in ``llr_data[8t+7:8t]``, for
+t = 0 .. 15, and the last beat has ``llr_last`` = 1. Each beat takes one
+credit. ``llr_data`` has no reset. It is defined whenever ``llr_valid`` is
+high and carries no meaning otherwise.
+
+Beat k is the words 2k and 2k + 1, which lie in banks 2(k mod 4) and
+2(k mod 4) + 1 at address floor(k / 4). The readout issues beat 0 in the cycle
+in which the lane takes ``llr_start`` with ``llr_avail`` high and at least one
+credit counted, and each later beat in any cycle in which the credit count is
+not zero. It loads the two banks' command registers directly, and in the next
+cycle it writes zero to the same two words. Consecutive beats use different
+bank pairs, so the zero writes never meet a read.
+
+7.6 Bank pipeline
+-----------------
+
+Each bank has one macro port, driven from a command register. The queue of
+section 10 feeds it, and the port serves, in order of priority, the clear
+after reset, a readout read, a readout zero write, a write-back and a merge
+read. The clear and the readout occupy their own phases, in which the queue
+is empty. The stages that an entry passes through, issued in cycle 0, are
+given in the following table.
+
+=====  ==================  =================================================
+Cycle  Stage               Work
+=====  ==================  =================================================
+0      queue head          the oldest entry issues as a chain, as a read or
+                           not at all
+1      issued              the command register holds the address and read
+                           command, which the macro samples at the end of
+                           the cycle (a chained entry makes no command)
+2      macro read          the word appears at the macro output, and the
+                           entry's mask and LLRs are fetched from its slot,
+                           which frees the slot
+3      combine             read-data register and fetched entry, eight
+                           saturating byte adds
+4      sum register        the sum issues its write-back, unless the combine
+                           stage holds a chained entry
+5      command register    write command, with the macro's write at the end
+                           of the cycle
+=====  ==================  =================================================
+
+The write-back is loaded from the sum register into the command register.
+There is no separate write-back register. The head entry issues by these
+rules.
+
+* If its word equals that of the entry issued in the cycle before, it issues
+  as a chain. It makes no read, and in the combine stage it adds to the sum
+  register instead of the read data. The sum of the earlier entry is then
+  not written back, and only the last sum of a chain is.
+* Any other entry issues a read only if its word is not in the macro-read,
+  combine or sum stage, no write-back issues in that cycle, and the lane is
+  in its run or drain phase.
+* Write-back takes the port ahead of any merge read.
+
+A read issued in the cycle after a write-back for the same word is sampled by
+the macro after the write, so it sees the new data. Entries for one word that
+reach the head on consecutive cycles are combined back to back and written
+once. An entry for a word whose earlier entry is separated from it by
+another entry or by an idle cycle waits until the earlier sum has been
+written back. The bank is idle when its queue is empty and no stage holds an
+entry.
 
 8. LLR link
 ===========
 
 ``llrN_avail`` is high from the cycle in which lane N's buffer is complete
 until ``llrN_start`` is taken. ``llrN_start`` is taken in a cycle in which
-both it and ``llrN_avail`` are high, and ignored otherwise. Each cycle with
-``llrN_credit`` = 1 grants one beat. Credits are counted from reset, with at
-most 255 outstanding, and unused credits carry over to later slots. A beat
-leaves only with a credit, and ``llrN_valid`` marks it. The link has no
-back-pressure beyond credits.
+both it and the port's ``llrN_avail`` are high, and ignored otherwise.
+``llrN_avail`` is low from the next cycle on, before the lane's own flag has
+fallen. Each cycle with ``llrN_credit`` = 1 grants one beat. The lane counts
+credits from reset in an 8-bit counter, so the decoder must keep at most 255
+outstanding, and unused credits carry over to later slots. A beat leaves only
+with a credit, and ``llrN_valid`` marks it. The link has no back-pressure
+beyond credits.
+
+The input registers of ``llrN_start`` and ``llrN_credit`` at the top have no
+reset, and neither has the lane's credit register. A credit sampled at the
+port in the first cycle after reset therefore counts (section 13).
 
 Without contention and with a credit already granted, the first beat of a
 readout leaves 8 cycles after ``llrN_start``, against the specification's
-limit of 9. If the edge that takes ``llrN_start`` is edge s, the first beat
-is sampled at edge s + 8 (``llrN_valid`` is high in the cycle after edge
-s + 7). The eight registers are the top's input register, the lane's input register, the
-bank address register (with the readout arbiter ahead of it), the SRAM's own
-read, the read data register, the lane's output register, the spine register
-and the port register. One cycle is spare against the limit.
+limit of 9. If the edge that takes ``llrN_start`` is edge s, the first beat is
+sampled at edge s + 8 (``llrN_valid`` is high in the cycle after edge s + 7).
+The eight registers are the top's input register, the lane's input register,
+the bank address register (with the readout arbiter ahead of it), the SRAM's
+own read, the read data register, the lane's output register, the spine
+register and the port register. One cycle is spare against the limit.
 
 9. Reset
 ========
@@ -318,22 +426,64 @@ and the port register. One cycle is spare against the limit.
 every clock gate is open while reset is asserted.
 
 During reset and until the lanes have cleared their banks (256 cycles), no
-port accepts a transfer: ``re_tready`` and ``ack_ready`` are low, and
-``res_tvalid``, ``llrN_avail`` and ``llrN_valid`` are low. Credits restart at
-0. A reset in mid-slot abandons the slot. The hold SRAMs are not cleared,
-since they are always written before they are read.
+port accepts a transfer. ``re_tready`` and ``ack_ready`` are low, and so are
+``res_tvalid``, ``llrN_avail`` and ``llrN_valid``. Credits restart at 0. A
+reset in mid-slot abandons the slot. The hold SRAMs are not cleared, because
+they are always written before they are read. Data registers without a reset
+(``llr_data``, for example) are undefined until they are first loaded. The
+canceller's gate opens for reset, for an input and while its pipeline is busy,
+so its accumulator is cleared by reset.
 
 10. Queue sizing
 ================
 
+10.1 Aligned burst
+------------------
+
 With Qm = 8, E/Qm a multiple of 64, Ncb' a multiple of 64 and no fillers (or
 a filler count that is a multiple of 64), the eight streams' bases are a
 multiple of 64 apart, so all eight complete a word in the same bank in the
-same cycle.
-Each stream then returns to that bank only after 64 REs, and the bank needs at
-most 16 port cycles (a read and a write for each word) to absorb the burst.
-A queue must hold eight entries to keep the data phase free of stalls, and
-``QUEUE_DEPTH`` is chosen from 8 to 16 by trial synthesis.
+same cycle. Each stream then returns to that bank only after 64 REs, and the
+bank needs at most 16 port cycles (a read and a write for each word) to
+absorb the burst. A queue must hold eight entries to keep the data phase free
+of stalls, and depths of 4 to 7 cannot meet the throughput target (design
+review, finding R5).
+
+10.2 Queue structure
+--------------------
+
+Each bank queue gives every stream its own slots. Slot s belongs to stream
+s mod 8, and a stream uses its own slots in turn, so its words leave in the
+order in which they came. A second, small queue of per-cycle arrival masks,
+``QUEUE_DEPTH`` entries deep, holds the order of accumulation of section 7.4
+(by sending cycle, then by stream index), and the head issues the lowest
+stream of the oldest mask. A slot is freed when its entry is fetched in the
+macro-read stage (section 7.6). The lane stalls its whole front end when a
+stream finds no free slot of its own in the bank that its word names, and a
+bank never takes a later stream's word of the same cycle ahead of an earlier
+one. A queue in which any stream can write any slot was replaced by this one
+after trial synthesis (trial synthesis run record).
+
+10.3 Depth
+----------
+
+With own slots a depth of 8 leaves one slot per stream and bank. A stream
+then stalls the lane whenever it sends a second word to a bank before the
+first has been fetched. The aligned burst alone needs no second slot, because
+the last of the eight words waits at most 16 cycles and its stream returns
+64 REs later. A stream whose positions wrap at Ncb' or skip the fillers can
+come back to a bank in fewer than 64 REs while that bank is still absorbing
+a burst, and at the release every stream sends its partial word at once.
+Each stream therefore needs a second slot in every bank, which a depth of 16
+gives. A depth of 12 gives two slots to streams 0 to 3 only.
+
+The bench's workload and pressure runs stalled in the data phase at depths 8
+and 12, and at 16 every bench run passes with ``re_per_kcycle`` at 1000
+(trial synthesis run record). ``QUEUE_DEPTH`` is therefore 16, the default of
+``aic_lane``, since a hardened block takes no parameter override. No bound
+shows that two slots per stream suffice for every legal configuration, and
+the depth rests on the bench runs. A stall lowers throughput only and never
+changes a result.
 
 11. Clocks and insertion delay
 ==============================
@@ -341,8 +491,8 @@ A queue must hold eight entries to keep the data phase free of stalls, and
 11.1 Clock structure
 --------------------
 
-The block has one clock, ``clk``, at 1.0 GHz in the functional mode and
-100 MHz in the shift mode. It enters at a pin on the south edge at the southwest
+The block has one clock, ``clk``, at 1.0 GHz in the functional mode and 100
+MHz in the shift mode. It enters at a pin on the south edge at the southwest
 corner, beside the SoC's clock source. A buffered trunk runs east in the south
 ring to the foot of the vertical arm and then north up the arm to the centre
 of the cross. From the centre an H-tree runs on M7 north and south to the
@@ -553,10 +703,12 @@ The length needed follows from four conditions.
    k+2, the first edge at which the lanes are in reset. Any L serves.
 4. When the reset ends, the spine runs one edge before the lanes. It offers
    them no beat until all four lanes show ``in_ready``, which the lanes hold at
-   0 through the reset and the 256-cycle bank clear. The credit inputs pass
-   two registers that carry no reset and reach the lane's counter two edges
-   after the port. A credit therefore counts when ``rst_n`` was 1 at the
-   edge that sampled it, for any L.
+   0 through the reset and the 256-cycle bank clear. A credit passes the
+   top's input register and the lane's credit register, neither of which
+   has a reset, and reaches the lane's counter two edges after the port. The
+   counter leaves reset at edge k+L+2, so credits sampled at edges k to
+   k+L-1 meet it in reset and are dropped, and those from edge k+L on count,
+   for any L.
 
 A length of 2 would serve. The minimum of 4 cycles (section 9) leaves two
 edges spare for one more register stage on any of these paths (a registered
@@ -590,6 +742,11 @@ core at 54%                17,600        21,100
 
 The depth-16 column adds only the 5,120 extra queue flops and keeps the other
 cells as at depth 8. The block comes to about 110,000 cells and 36 SRAMs.
+
+The trial synthesis run record gives the synthesized lane at depths 8 and 16,
+and its counts lie well above these estimates. ``QUEUE_DEPTH`` is 16
+(section 10). The outlines of sections 14.2 to 14.5 are derived from the
+estimates and must be derived again from the synthesized counts.
 
 14.2 Lane outline
 -----------------
@@ -764,37 +921,129 @@ review, finding R12).
 16. Verification and sign-off
 =============================
 
+16.1 Testbench
+--------------
+
 The bit-exact reference model (``model/aic_model.py``) generates the
 testbench's vectors into ``tests/cases``. The top-level testbench checks all
 outputs against them and against the rules of the WANGARATTA-AIC interface,
-sections 3 and 6. The lane is tested where it stands, by the top's testbench. The runs are listed in the following table.
+sections 3 and 6. The lane is tested where it stands, by the top's
+testbench. The testbench changes its inputs at the falling edge of ``clk``.
+Its figures are defined in the interface, rules RE1 and LLR4. The runs and
+the design review findings that they cover are listed in the following
+table.
 
-============  ===============================================================
-Run           Content
-============  ===============================================================
-workload      sustained slots over all four Qm values with ACK and DTX, the
-              throughput and first-LLR figures, and the activity for power
-repeat        E well above Ncb', with positions written several times and
-              saturating
-aligned       Qm 8 with aligned streams and a reserved symbol of step 2
-ack_subset    1-bit and 2-bit ACKs on fewer ACK REs than reserved REs
-dtx           replay of all reserved REs
-same_word     QPSK entries for words w0, w1, w0 in one bank
-back_to_back  consecutive slots with partial final words and no
+============  ==================================================  ========
+Run           Content                                             Findings
+============  ==================================================  ========
+workload      sustained slots over all four Qm values with ACK    R2, R6
+              and DTX, both figures, and the activity for power
+repeat        E well above Ncb', with positions written several   R2
+              times and saturating
+aligned       Qm 8 with aligned streams and a reserved symbol of  R1, R5
+              step 2, at one RE per cycle or fail
+ack_subset    1-bit and 2-bit ACKs on fewer ACK REs than          R3
+              reserved REs
+dtx           replay of all reserved REs, 768 in the first slot   R3
+same_word     QPSK with both streams in one bank, with at least   R4
+              8 sequences w0, w1, w0 in one bank's queue
+back_to_back  consecutive slots with partial final words and no   R2
               configuration between them
-pressure      ``res_tready`` held low, credits at zero, start before
-              ``llrN_avail``, early and stray ACK responses, a mid-slot
-              configuration beat
-reset         reset at its minimum length, in mid-traffic, and a transfer in
-              the first cycle after it
-============  ===============================================================
+pressure      ``res_tready`` held low, credits trickling, start   R5
+              before ``llrN_avail``, early ACK responses,
+              configuration beats in the data phase and to
+              unused addresses
+reset         resets of 4 to 7 cycles in the data phase, in       R7
+              readout, with an ACK due and in the bank clear,
+              each followed by a full slot
+mixed         a full-size buffer, then short slots with random
+              configurations
+============  ==================================================  ========
 
-Two Murphi models, the bank read-modify-write pipeline and the LLR credit
-link, are run by ``make model`` outside CI. The sign-off command runs on
-``signoff/aic_lane.toml`` and then on ``signoff/aic.toml``. CI runs it with
-``--only lock,design,bench`` and with ``--early`` on both levels. The
-project's scripts cover flat timing over both levels at SS and FF, the
-insertion delay, skew and tap spread, the hold-buffer and SLVT shares, the
-channel width and utilization, a scan shift simulation through all chains, and
-a four-state reset simulation. The status of each is kept in the design review
+All ten runs pass on the RTL at ``QUEUE_DEPTH`` 16 in
+``signoff run signoff/aic.toml --only lock,design,bench``, with the bench at
+13 of 13 items. The testbench checks the buffer contents in every run. The
+figures are given in the following table.
+
+================  ========  ============  ===================
+Figure            Result    Target        Runs
+================  ========  ============  ===================
+re_per_kcycle     1000      1000          workload, aligned
+first_llr_cycles  8         at most 9     workload
+================  ========  ============  ===================
+
+The reset run does not start from a random state. Random starts come with
+the netlist runs of the sign-off command, which have not run.
+
+16.2 Murphi models
+------------------
+
+Two Murphi models are run by ``make model``, outside CI, and both pass. Each
+is cut to the smallest size at which requests collide, and idle fields are
+left undefined. They are described in the following table.
+
+=============  ==============================================  =============
+Model          Scope                                           Result
+=============  ==============================================  =============
+bank pipeline  one bank, 2 word addresses, queue depth 3, up   1,847,562
+               to two arrivals per cycle, LLRs of +1 and -1    states, 40 s
+               saturating at +-1
+LLR link       lane and decoder over two ordered channels,     1,212 states
+               readouts of 1 to 4 beats, at most 3 credits
+               outstanding
+=============  ==============================================  =============
+
+The bank model checks order, loss and double application. Each entry carries
+the number of earlier entries for its word that its base must already hold,
+and each read and sum carries the number that it holds. It also checks that
+the memory equals a shadow, applied in queue order, whenever the pipeline is
+drained, that at most one sum per word is in flight, and that a bound on the
+remaining work falls in every cycle without arrivals. Arrivals may take the
+slot that the same edge frees.
+
+The link model checks that no start is taken without ``llr_avail``, that no
+beat leaves without a credit, that no beat is lost or repeated, that
+``llr_last`` comes once per readout, that credits are conserved and carried
+over to the next slot, and that the link returns to idle.
+
+The models found the counterexamples listed in the following table. Each is
+excluded by the design as built, and the testbench checks the rule that it
+breaks.
+
+==============  ===================================  ======================
+Model           Counterexample                       Bench cover
+==============  ===================================  ======================
+bank pipeline   a compare that covers only the       same_word
+                combine and write-back stages lets
+                w0, w1, w0 read a stale w0, and one
+                LLR is lost
+bank pipeline   with no compare, w0, an idle cycle,  none directed
+                and w0 read a stale w0
+LLR link        beats overtake the fall of           rule LLR1, all runs
+                ``llr_avail``
+LLR link        the decoder restarts before          rule LLR1, pressure
+                ``llr_last``
+LLR link        the lane clears its credits at a     rule LLR3, every run
+                new slot                             of several slots
+==============  ===================================  ======================
+
+The bank model writes back from the sum register directly, as the RTL does
+(section 7.6). Its run by ``make model`` visits 1,847,562 states in 40 s. An
+earlier version with a separate write-back register after the sum register,
+as the plan had it, also passed (3,496,938 states in 71 s).
+
+The models leave out readout and clear traffic on the bank port, more than 2
+words, real byte masks, queue depths of 8 to 16, reset in mid-operation and
+the link's timing.
+
+16.3 Sign-off
+-------------
+
+The sign-off command runs on ``signoff/aic_lane.toml`` and then on
+``signoff/aic.toml``. CI runs it with ``--only lock,design,bench`` and with
+``--early`` on both levels. The project's scripts cover flat timing over both
+levels at SS and FF, the insertion delay, skew and tap spread, the
+hold-buffer and SLVT shares, the channel width and utilization, a scan shift
+simulation through all chains, and a four-state reset simulation. These need
+a layout and have not run. The status of each is kept in the design review
 and the run records.

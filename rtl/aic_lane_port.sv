@@ -49,12 +49,17 @@ module aic_lane_port
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      start  <= 1'b0;
-      credit <= 1'b0;
+      start <= 1'b0;
     end else begin
-      start  <= llr_start;
-      credit <= llr_credit;
+      start <= llr_start;
     end
+  end
+
+  // The credit register has no reset, so a credit granted in the first cycle
+  // after the block's reset still reaches the counter, which leaves reset one
+  // cycle later. Credits granted during reset meet the counter in reset.
+  always_ff @(posedge clk) begin
+    credit <= llr_credit;
   end
 
   // --------------------------------------------------------------------------
