@@ -61,7 +61,9 @@
       "+test=back_to_back",
       "+test=pressure",
       "+test=reset",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=hold",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

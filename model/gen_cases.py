@@ -101,7 +101,10 @@ class Case:
         return (max(-32768, min(32767, i_ack + noise[0])), max(-32768, min(32767, q_ack + noise[1])),
                 self.random.randint(8, 255))
 
-    def slot_samples(self, ack_word, extreme):
+    def spread_sample(self):
+        return (self.random.randint(-32768, 32767), self.random.randint(-32768, 32767), self.random.randint(8, 255))
+
+    def slot_samples(self, ack_word, extreme, ack_spread=False):
         registers = self.model.registers
         n_re = registers.common["n_re"]
         qms = [registers.layer[layer]["qm"] for layer in range(LAYERS)]
@@ -112,7 +115,10 @@ class Case:
             for layer in range(LAYERS):
                 sequence = gold_sequence(registers.layer[layer]["c_init"], qms[layer] * n_re + 8)
                 for number, j in enumerate(chosen):
-                    samples[j][layer] = self.ack_sample(*ack_symbol(ack_word, number, j, qms[layer], sequence))
+                    if ack_spread:
+                        samples[j][layer] = self.spread_sample()
+                    else:
+                        samples[j][layer] = self.ack_sample(*ack_symbol(ack_word, number, j, qms[layer], sequence))
         return samples
 
     # Slot
@@ -129,11 +135,11 @@ class Case:
         self.slot += 1
         self.slot_line = None
 
-    def run_slot(self, ack_word=None, mid_config=(), reset_at=None, extreme=0.0):
+    def run_slot(self, ack_word=None, mid_config=(), reset_at=None, extreme=0.0, ack_spread=False):
         """Data beats, then the ACK response. reset_at = (beat, cycles) abandons the slot before that beat."""
         reserved = self.header()
         n_re = self.model.registers.common["n_re"]
-        samples = self.slot_samples(ack_word, extreme)
+        samples = self.slot_samples(ack_word, extreme, ack_spread)
         late = dict(mid_config)
         for j in range(n_re):
             if reset_at and j == reset_at[0]:
@@ -463,7 +469,76 @@ def mixed():
     return case
 
 
-CASES = [workload, repeat, aligned, ack_subset, dtx, same_word, back_to_back, pressure, reset, mixed]
+def scattered_runs(case, n_re, total, steps):
+    """Up to four runs of isolated reserved REs, each with its own step."""
+    runs = []
+    start = case.random.randrange(8)
+    share = total // 4
+    for _ in range(4):
+        step = case.random.randint(*steps)
+        count = min(share, (n_re - 1 - start) // step + 1)
+        if count <= 0:
+            break
+        runs.append((start, count, step))
+        start += step * (count - 1) + case.random.randint(1, 12)
+        if start >= n_re:
+            break
+    return runs
+
+
+# Qm 8 layers by N_RE, as (ncb_prime, k0_prime, filler_start, filler_len). Most fillers start a few
+# positions short of Ncb', so the jump over them and the wrap at Ncb' send a stream to one bank three
+# times within a few REs while other streams crowd that bank, and the lane holds.
+CROWDED = {
+    261: [(519, 299, 517, 120), (519, 76, 515, 120), (519, 155, 409, 60), (519, 177, 518, 60)],
+    459: [(540, 338, 540, 128), (461, 212, 459, 56), (461, 21, 459, 60), (524, 250, 277, 216)],
+    513: [(627, 600, 615, 60), (529, 372, 525, 60), (514, 245, 513, 128), (518, 377, 62, 128)],
+    595: [(596, 496, 594, 64), (596, 565, 592, 60), (641, 538, 147, 256), (734, 234, 403, 60)],
+    585: [(616, 523, 612, 120), (722, 563, 719, 120), (675, 467, 518, 144), (588, 83, 584, 60)],
+    847: [(849, 707, 846, 56), (849, 682, 91, 128), (847, 304, 839, 0), (963, 43, 958, 60)],
+}
+
+
+def crowded_layers(case, n_re):
+    return [layer(8, ncb_prime, k0_prime, filler_start, filler_len, case.random.getrandbits(31))
+            for ncb_prime, k0_prime, filler_start, filler_len in CROWDED[n_re]]
+
+
+def stall():
+    """A legal Qm 8 slot that crowds one bank in the data phase."""
+    case = Case("stall", 1212)
+    n_re = 847
+    case.configure(crowded_layers(case, n_re), common(n_re))
+    case.run_slot(None)
+    return case
+
+
+def hold():
+    """Lane holds in the replay, with every Qm on every layer and far ACK-RE samples after it."""
+    case = Case("hold", 1111)
+
+    # Crowded slots reserved whole, so that the holds fall in the replay
+    for n_re in (261, 459, 513, 595, 585):
+        case.configure(crowded_layers(case, n_re), common(n_re, [(0, n_re, 1)], 1, 2))
+        case.run_slot(DTX)
+
+    # Every Qm on every layer, with far ACK-RE samples and the rest replayed
+    rotations = [((2, 4, 6, 8), two_bits(1, 0)), ((4, 6, 8, 2), one_bit(1)),
+                 ((6, 8, 2, 4), two_bits(0, 1)), ((8, 2, 4, 6), one_bit(0))]
+    for qms, ack_word in rotations:
+        n_re = 64 * case.random.randint(30, 40)
+        runs = scattered_runs(case, n_re, 240, (8, 9))
+        check_reserved(runs, n_re)
+        reserved = sum(count for _, count, _ in runs)
+        layers = [layer(qm, n_re + 64 * case.random.randint(0, 3), case.random.randrange(n_re),
+                        case.random.randrange(n_re), 64 * case.random.randint(0, 2), case.random.getrandbits(31))
+                  for qm in qms]
+        case.configure(layers, common(n_re, runs, reserved // 3, reserved // 2))
+        case.run_slot(ack_word, ack_spread=True)
+    return case
+
+
+CASES = [workload, repeat, aligned, ack_subset, dtx, same_word, back_to_back, pressure, reset, mixed, hold, stall]
 
 
 def main():

@@ -378,6 +378,14 @@ module aic_tb;
       end
       "same_word", "back_to_back": begin
       end
+      "stall": begin
+        print_figures = 1'b1;
+      end
+      "hold": begin
+        ack_delay = 6;
+        start_delay = 3;
+        res_ready_percent = 60;
+      end
       "mixed": begin
         gap_percent = 3;
         held_valid = 1'b0;
