@@ -1,0 +1,190 @@
+# ============================================================================
+# Makefile : model, flow and CI targets
+# ============================================================================
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD      := $(ROOT)/build
+NUM_CORES  ?= 8
+PYTHON     ?= python3
+
+.PHONY: all model lane-synth lane-floorplan lane-global-place lane-place lane-views \
+        lane-trial top-netlist top-synth top-place ci ci-flow check-flow check-floorplan \
+        check-floorplan-bad \
+        images FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: top-place
+
+# ----------------------------------------------------------------------------
+# Models
+# ----------------------------------------------------------------------------
+model:
+	model/murphi/run.sh
+
+# ----------------------------------------------------------------------------
+# ORFS
+# ----------------------------------------------------------------------------
+# The platform sets DONT_USE_CELLS with '=', so the list is given on the
+# command line. DFFHQx4 and DFFLQx4 have no scan twin. The scan flops are
+# left free so that repair can size them after the swap; Yosys maps no flop
+# to them.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# $(call orfs,level,variant,targets,variables). ORFS runs its goals one
+# after another, so it never takes make's job slots.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+	FLOW_VARIANT=$(2) \
+	WORK_HOME=$(BUILD)/$(1)/$(2) \
+	RESULTS_DIR=$(BUILD)/$(1)/$(2)/results \
+	LOG_DIR=$(BUILD)/$(1)/$(2)/logs \
+	REPORTS_DIR=$(BUILD)/$(1)/$(2)/reports \
+	OBJECTS_DIR=$(BUILD)/$(1)/$(2)/objects \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	NUM_CORES=$(NUM_CORES) $(4) $(3)
+
+# A key holds the hash of a stage's inputs and settings. It is rewritten
+# only when they change, so a stage reruns on content and not on time.
+# $(call update_key,key,files,settings)
+define update_key
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+rtl_files  = $(foreach list,$(1),$(list) $(shell grep -hv '^\s*\(#\|$$\)' $(list)))
+flow_files = $(ROOT)/flow/common/asap7.mk $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/constraints/$(1).sdc \
+             $(wildcard $(ROOT)/flow/scripts/synth_*.tcl)
+hooks      = $(wildcard $(addprefix $(ROOT)/flow/scripts/,$(addsuffix .tcl,$(1)_pins $(1)_floorplan \
+               $(1)_pdn $(1)_place pin_rows scan_swap scan_stitch place_repair)))
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+LANE        := $(BUILD)/aic_lane/base
+LANE_RTL     = $(call rtl_files,rtl/common.f rtl/lane.f)
+LANE_INPUTS  = $(LANE_RTL) $(call flow_files,aic_lane)
+
+lane-synth: $(LANE)/synth.done
+lane-floorplan: $(LANE)/floorplan.done
+lane-global-place: $(LANE)/global_place.done
+lane-place: $(LANE)/place.done
+lane-views: $(LANE)/views.done
+
+$(LANE)/synth.key: FORCE
+	$(call update_key,$@,$(LANE_INPUTS),$(DONT_USE) $(FLOW_HOME))
+
+$(LANE)/floorplan.key: FORCE
+	$(call update_key,$@,$(LANE_INPUTS) $(call hooks,lane),$(DONT_USE) $(FLOW_HOME))
+
+$(LANE)/synth.done: $(LANE)/synth.key
+	rm -rf $(LANE)/results $(LANE)/logs $(LANE)/reports $(LANE)/objects
+	$(call orfs,aic_lane,base,do-yosys-canonicalize do-yosys do-1_synth)
+	touch $@
+
+$(LANE)/floorplan.done: $(LANE)/synth.done $(LANE)/floorplan.key
+	$(call orfs,aic_lane,base,do-floorplan)
+	touch $@
+
+$(LANE)/global_place.done: $(LANE)/floorplan.done
+	$(call orfs,aic_lane,base,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	touch $@
+
+$(LANE)/place.done: $(LANE)/global_place.done
+	$(call orfs,aic_lane,base,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	touch $@
+
+# Timing views of the placed lane, one corner to a session, so that the
+# fast view does not take the slow corner's clock to output.
+$(LANE)/views.done: $(LANE)/place.done $(ROOT)/flow/scripts/lane_views.tcl
+	for corner in slow fast; do \
+	  $(call orfs,aic_lane,base,run,RUN_SCRIPT=$(ROOT)/flow/scripts/lane_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner AIC_VIEWS=$(LANE)/views) || exit 1; \
+	done
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Lane trial synthesis
+# ----------------------------------------------------------------------------
+TRIAL_DEPTHS := 8 16
+
+lane-trial: $(foreach depth,$(TRIAL_DEPTHS),$(BUILD)/aic_lane/trial_q$(depth)/synth.done)
+
+$(BUILD)/aic_lane/trial_q%/synth.key: FORCE
+	$(call update_key,$@,$(LANE_INPUTS),QUEUE_DEPTH $* $(DONT_USE) $(FLOW_HOME))
+
+$(BUILD)/aic_lane/trial_q%/synth.done: $(BUILD)/aic_lane/trial_q%/synth.key
+	rm -rf $(@D)/results $(@D)/logs $(@D)/reports $(@D)/objects
+	$(call orfs,aic_lane,trial_q$*,do-yosys-canonicalize do-yosys do-1_synth,VERILOG_TOP_PARAMS="QUEUE_DEPTH $*")
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+TOP        := $(BUILD)/aic/base
+TOP_RTL     = $(call rtl_files,rtl/common.f rtl/lane.f rtl/spine.f)
+TOP_INPUTS  = $(TOP_RTL) $(call flow_files,aic)
+
+top-netlist: $(TOP)/netlist.done
+top-synth: $(TOP)/synth.done
+top-place: $(TOP)/place.done
+
+$(TOP)/synth.key: FORCE
+	$(call update_key,$@,$(TOP_INPUTS),$(DONT_USE) $(FLOW_HOME))
+
+$(TOP)/floorplan.key: FORCE
+	$(call update_key,$@,$(TOP_INPUTS) $(call hooks,top) $(ROOT)/flow/scripts/top_rc.tcl,$(DONT_USE) $(FLOW_HOME))
+
+# Yosys takes the lane as a black box, so the netlist needs no lane views.
+$(TOP)/netlist.done: $(TOP)/synth.key
+	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects
+	$(call orfs,aic,base,do-yosys-canonicalize do-yosys)
+	touch $@
+
+$(TOP)/synth.done: $(TOP)/netlist.done $(LANE)/views.done
+	$(call orfs,aic,base,do-1_synth,AIC_LANE_VIEWS=$(LANE)/views)
+	touch $@
+
+$(TOP)/place.done: $(TOP)/synth.done $(TOP)/floorplan.key
+	$(call orfs,aic,base,do-floorplan do-place,AIC_LANE_VIEWS=$(LANE)/views)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+images: $(LANE)/place.done $(TOP)/place.done
+	for level in aic_lane aic; do \
+	  AIC_DB=$(BUILD)/$$level/base/results/3_place.odb AIC_IMAGE=$(ROOT)/runs/$${level}_placed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(ROOT)/flow/scripts/save_layout.tcl \
+	    > $(BUILD)/$$level/base/image.log 2>&1 || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Flow checks
+# ----------------------------------------------------------------------------
+# Constraints, macros and supplies of the lane after global placement
+check-flow: $(LANE)/global_place.done
+	$(call orfs,aic_lane,base,run,RUN_SCRIPT=$(ROOT)/flow/scripts/check_flow.tcl \
+	  RUN_LOG_NAME_STEM=check_flow AIC_CHECK_DB=$(LANE)/results/3_3_place_gp.odb)
+
+check-floorplan: $(LANE)/global_place.done
+	openroad -python -no_init -exit scripts/check_floorplan.py \
+	  --level aic_lane --odb $(LANE)/results/3_3_place_gp.odb \
+	  --floorplan $(LANE)/results/2_floorplan.odb --config flow/aic_lane/config.mk
+
+# The case routes the lane above M5, so the check must fail on it.
+check-floorplan-bad: $(LANE)/global_place.done
+	! openroad -python -no_init -exit scripts/check_floorplan.py \
+	  --level aic_lane --odb $(LANE)/results/3_3_place_gp.odb \
+	  --floorplan $(LANE)/results/2_floorplan.odb --config tests/cases/bad_lane_layers.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	scripts/ci.sh
+
+ci-flow:
+	.ci/flow.sh

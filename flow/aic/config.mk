@@ -1,0 +1,54 @@
+# ============================================================================
+# config.mk : top level flow settings
+# ============================================================================
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = aic
+export DESIGN_NICKNAME = aic
+export VERILOG_FILES  ?= $(call AIC_RTL_FILES,$(AIC_ROOT)/rtl/common.f $(AIC_ROOT)/rtl/lane.f $(AIC_ROOT)/rtl/spine.f)
+export SDC_FILE        = $(AIC_ROOT)/flow/constraints/aic.sdc
+
+# The lane is a hardened block, timed by the views of its own run. The bank
+# macro's view is read too, because the Verilog frontend checks the lane's
+# modules even inside a black box.
+export SYNTH_BLACKBOXES       = aic_lane
+export SYNTH_CANONICALIZE_TCL = $(AIC_SCRIPTS)/synth_blackbox.tcl
+AIC_LANE_VIEWS         ?= $(AIC_ROOT)/build/aic_lane/base/views
+
+export ADDITIONAL_LEFS      = $(AIC_PLATFORM)/lef/fakeram_256x128.lef $(AIC_LANE_VIEWS)/aic_lane.lef
+export ADDITIONAL_LIBS      = $(AIC_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(AIC_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_SLOW_LIBS = $(AIC_LANE_VIEWS)/aic_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(AIC_LANE_VIEWS)/aic_lane_fast.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two lanes across with a 5 um ring on each side and the 45 um arm between,
+# two lanes high with the 12 um channel between.
+export DIE_AREA           = 0 0 421.416 350.190
+export CORE_AREA          = 0.540 0.540 420.876 349.650
+export FOOTPRINT_TCL      = $(AIC_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(AIC_SCRIPTS)/top_floorplan.tcl
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.08
+export PDN_TCL            = $(AIC_SCRIPTS)/top_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export LAYER_PARASITICS_FILE = $(AIC_SCRIPTS)/top_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export AIC_SCAN_CHAINS       = 16 17 18 19
+export POST_GLOBAL_PLACE_TCL = $(AIC_SCRIPTS)/top_place.tcl
