@@ -9,11 +9,12 @@ reports the residual power, and de-rate-matches each layer into a
 link. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts, as a lane
 partition `aic_lane` hardened once and placed four times under the top `aic`.
 
-![placed top](runs/aic_placed.png)
+![placed top: four lanes in the quadrants, hold SRAMs in the spine](runs/aic_small.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size; routing, the clock H-tree and the sign-off runs of layout and timing
-have not been made yet. See "Open items".
+size (runs/placement.rst). The lane meets timing at placement, the top misses
+by 77.5 ps, and the clock H-tree, routing and the sign-off runs of layout and
+timing have not been made yet. See "Open items".
 
 ## Targets and measured results
 
@@ -22,18 +23,20 @@ figure and the run that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, data phase | 1000 RE per kcycle | 1000 | bench workload, `signoff run signoff/aic.toml --only lock,design,bench` |
+| throughput, data phase | 1000 RE per kcycle | 1000 in the workload run; 986 in the stall run (missed) | bench, `signoff run signoff/aic.toml --only lock,design,bench`, commit 143c68d |
 | first LLR after start | 9 cycles at most | 8 | same run |
-| setup at SS, placed, lane | 0 ps (50 ps allowed at placement) | see runs/runs.csv | lane placement |
-| setup at SS, placed, top | 0 ps (50 ps allowed at placement) | see runs/runs.csv | top placement |
-| hold at SS and FF, flat, extracted | 0 ps | not run | |
+| setup at SS, placed, lane | within 50 ps at placement | -1.2 ps (TNS -2.4 ps) | runs/placement.rst |
+| setup at SS, placed, top | within 50 ps at placement | -77.5 ps (TNS -141.2 ps), missed | runs/placement.rst |
+| setup and hold, flat, extracted, SS and FF | 0 ps | not run | |
 | insertion delay | 595 ps | not run (no clock tree yet) | |
 | skew over both levels, tap spread | 100 ps, 15 ps | not run | |
-| hold buffers, SLVT share | 10% of area, 28% of cells | not run | |
-| channel width | 12 um | 12 um by floorplan | top floorplan script |
+| hold buffers, SLVT share | 10% of area, 28% of cells | not run (no SLVT used so far) | |
+| channel width | 12 um | 12 um, set by the top floorplan script | runs/placement.rst |
+| starting utilization, lane | 54% | 55% | runs/placement.rst |
+| die aspect ratio | about 1.2:1 | 411.4 x 350.2 um, 1.17:1 | runs/placement.rst |
 | static IR drop | 2.5% top, 0.5% lane | not run | |
-| lane size | 48,000 cells planned | 58,015 cells at QUEUE_DEPTH 16 | runs/trial_synthesis.rst |
-| mutants | 26 of 30, 14 of 20 | see signoff/pending | `signoff run ... --only mutants` |
+| lane size | 48,000 cells planned | 58,002 cells at QUEUE_DEPTH 16 | runs/trial_synthesis.rst |
+| mutants | 26 of 30, 14 of 20 | not judged while the stall run fails; 26 and 18 (top), 28 and 20 (lane) with it left out | signoff/pending |
 
 ## Building and testing
 
@@ -80,5 +83,20 @@ The RTL is not frozen yet.
 
 ## Open items
 
-Each miss that a sign-off run reports stands in signoff/pending with its
-figure and cause.
+Each miss of a sign-off run stands in signoff/pending with its figure and
+cause. The main open items are these.
+
+- The bench's stall run fails: on a legal crowded Qm 8 configuration the lane
+  holds `re_tready` low for 12 edges in the data phase (runs/stall_diagnosis.rst).
+  Until it passes, no mutant can be judged.
+- The top misses setup at placement by 77.5 ps on the `llrN_start` input
+  path, whose first register was placed beside its lane rather than in the
+  east ring (runs/placement.rst).
+- The lane maps to 58,002 cells against the planned 48,000, within the size
+  check's 1.5 times.
+- Not made yet: the clock H-tree and trees of both levels, routing, GDS,
+  hand-off views, the full `signoff run` of both levels, flat timing, the
+  project's own scripts for insertion, skew, tap spread, hold-buffer and
+  SLVT shares, scan shift and four-state reset simulation, and coverage.
+- `make ci` runs about 40 minutes, over the 20 minutes aimed at, because it
+  synthesizes and places the lane from a clean checkout.
