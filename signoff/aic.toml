@@ -27,3 +27,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the top's own chains are stitched by location after global placement; the lane chains pass through RTL boundary registers"
+
+# The lane is a hardened block. Its LEF, Liberty and GDS come from the lane's
+# own run, which CI does not reach, so the early run judges its ports alone.
+[[macro]]
+name = "aic_lane"
