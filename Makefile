@@ -10,7 +10,7 @@ PYTHON     ?= python3
 
 .PHONY: all model lane-synth lane-floorplan lane-global-place lane-place lane-views \
         lane-trial top-netlist top-synth top-place ci ci-flow check-flow check-floorplan \
-        check-floorplan-bad \
+        check-floorplan-top check-floorplan-bad \
         images FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -173,6 +173,10 @@ check-floorplan: $(LANE)/global_place.done
 	openroad -python -no_init -exit scripts/check_floorplan.py \
 	  --level aic_lane --odb $(LANE)/results/3_3_place_gp.odb \
 	  --floorplan $(LANE)/results/2_floorplan.odb --config flow/aic_lane/config.mk
+
+check-floorplan-top: $(TOP)/place.done
+	openroad -python -no_init -exit scripts/check_floorplan.py \
+	  --level aic --odb $(TOP)/results/3_place.odb --config flow/aic/config.mk
 
 # The case routes the lane above M5, so the check must fail on it.
 check-floorplan-bad: $(LANE)/global_place.done

@@ -15,7 +15,7 @@ proc save_placement_picture {path} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Nets/*" visible false
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 1200.0}] $path
+  save_image -resolution [expr {max($height / 2400.0, 0.12)}] $path
 }
 
 gui::show "save_placement_picture $::env(AIC_IMAGE)" false

@@ -2,9 +2,9 @@
 # top_place.tcl : port and boundary registers to their pins, scan chains
 # ============================================================================
 # Global placement balances each link register between its two ends, which
-# leaves the 400 ps port budgets short. The registers that meet a top port
-# or a lane pin directly, with only buffers or inverters between, are moved
-# beside that pin before repair and legalization, as the floorplan intends.
+# leaves the 400 ps port budgets short. Registers at a top port and at a
+# lane pin are moved beside that pin before repair and legalization, as the
+# floorplan intends.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -72,29 +72,33 @@ proc chain_forward {net} {
   return {}
 }
 
-# The top input port within a few gates before a register's D pin, if any.
+# The top input port within a few gates before a register's D pin, and the
+# gates on the way, or nothing.
 proc port_in_cone {inst depth} {
-  set frontier [list [[$inst findITerm D] getNet]]
+  set frontier [list [list [[$inst findITerm D] getNet] {}]]
   for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
     set next {}
-    foreach net $frontier {
+    foreach entry $frontier {
+      lassign $entry net gates
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       foreach port [$net getBTerms] {
         if {[$port getIoType] eq "INPUT"} {
-          return $port
+          return [list $port $gates]
         }
       }
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [is_register [$driver getInst]] || [[[$driver getInst] getMaster] isBlock]} continue
-      foreach pin [[$driver getInst] getITerms] {
+      if {$driver eq "NULL"} continue
+      set gate [$driver getInst]
+      if {[is_register $gate] || [[$gate getMaster] isBlock]} continue
+      foreach pin [$gate getITerms] {
         if {[$pin isInputSignal]} {
-          lappend next [$pin getNet]
+          lappend next [list [$pin getNet] [concat $gates [list $gate]]]
         }
       }
     }
     set frontier $next
   }
-  return NULL
+  return {}
 }
 
 proc port_location {port core step} {
@@ -121,15 +125,25 @@ proc clamp {value low high} {
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
+# Output registers go to their pins, and so does every register whose D is
+# within six gates of a top input, with those gates, because a 400 or
+# 500 ps input budget leaves no time to cross the die.
 set ::placed_by_script {}
 set moved 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set chain [expr {[$port getIoType] eq "OUTPUT" ? [chain_back $net] : [chain_forward $net]}]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "OUTPUT"} continue
+  set chain [chain_back $net]
   if {![llength $chain]} continue
-
   move_beside $chain {*}[port_location $port $core $step]
+  incr moved
+}
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || [dict exists $::placed_by_script [$inst getName]]} continue
+  set found [port_in_cone $inst 6]
+  if {![llength $found]} continue
+  lassign $found port gates
+  move_beside [concat $gates [list $inst]] {*}[port_location $port $core $step]
   incr moved
 }
 utl::info FLW 909 "Port registers: $moved moved beside their pins."
@@ -147,19 +161,9 @@ foreach inst [$block getInsts] {
     set chain [expr {[$pin isOutputSignal] ? [chain_forward $net] : [chain_back $net]}]
     if {![llength $chain]} continue
 
-    # A register that also meets a top port stays at that port: the lane
-    # chain's scan flops and the start and credit registers. So does one
-    # whose D is a few gates from a top input, which the 400 ps budget
-    # leaves no time to cross the die.
-    set register [lindex $chain end]
-    if {[dict exists $::placed_by_script [$register getName]]} continue
-    set near_port [port_in_cone $register 6]
-    if {$near_port ne "NULL"} {
-      utl::info FLW 911 "[$register getName] stays beside port [$near_port getName]."
-      move_beside $chain {*}[port_location $near_port $core $step]
-      incr moved
-      continue
-    }
+    # A register placed at a top port stays there: the lane chains' scan
+    # flops and the start and credit registers.
+    if {[dict exists $::placed_by_script [[lindex $chain end] getName]]} continue
 
     set box [$pin getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
