@@ -21,6 +21,7 @@ level      die (um)         WNS (ps)    TNS (ps)    utilization  synth cells
 =========  ===============  ==========  ==========  ===========  ============
 aic_lane   187.9 x 170.6    -1.2        -2.4        55%          58,002
 aic        411.4 x 350.2    -77.5       -141.2      89%          28,129
+aic, fix   411.4 x 350.2    +1.9        0           89%          28,129
 =========  ===============  ==========  ==========  ===========  ============
 
 The lane meets the target of timing within 50 ps of the period at placement.
@@ -47,9 +48,12 @@ next to lane 2 in the southwest quadrant:
 
 About 450 ps go into wire and buffers across the die. The input register of
 each link belongs in the east ring beside its pin, as the specification's
-floorplan places it, so the next run fences the link input and port
-registers to the east ring, and moves the avail qualification behind the
-input register if the fence alone does not close the path.
+floorplan places it. The placement hook flow/scripts/top_place.tcl therefore
+moves every output register to its pin, and every register whose D input is
+within six gates of a top input, together with those gates, before repair
+and legalization. The second run (row "aic, fix", same RTL, the hook of
+commit 9eeceb6) closed the top at placement with a worst setup slack
+of +1.85 ps and no failing endpoint.
 
 Not done in this run: clock tree, routing, hold repair at the SRAM inputs
 (the worst ideal-clock hold is -11.3 ps at ``g_hold[3].u_hold.u_sram``

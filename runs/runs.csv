@@ -3,3 +3,4 @@ trial_q8,6d5dfb0,aic_lane,synthesis,,,,,,6390,42966,trial_synthesis.rst
 trial_q16,6d5dfb0,aic_lane,synthesis,,,,,,9064,58015,trial_synthesis.rst
 place_lane,651f5c5,aic_lane,detailed placement,-0.0012,-0.0024,,,,16159,58002,placement.rst
 place_top,651f5c5,aic,detailed placement,-0.0775,-0.1412,,,,130249,28129,placement.rst
+place_top_fix,9eeceb6,aic,detailed placement,0.0019,0,,,,130658,28129,placement.rst

@@ -12,9 +12,9 @@ partition `aic_lane` hardened once and placed four times under the top `aic`.
 ![placed top: four lanes in the quadrants, hold SRAMs in the spine](runs/aic_small.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size (runs/placement.rst). The lane meets timing at placement, the top misses
-by 77.5 ps, and the clock H-tree, routing and the sign-off runs of layout and
-timing have not been made yet. See "Open items".
+size (runs/placement.rst), and both meet setup at placement with ideal
+clocks. The clock H-tree, routing and the sign-off runs of layout and timing
+have not been made yet. See "Open items".
 
 ## Targets and measured results
 
@@ -26,7 +26,7 @@ figure and the run that gave it.
 | throughput, data phase | 1000 RE per kcycle | 1000 in the workload run; 986 in the stall run (missed) | bench, `signoff run signoff/aic.toml --only lock,design,bench`, commit 143c68d |
 | first LLR after start | 9 cycles at most | 8 | same run |
 | setup at SS, placed, lane | within 50 ps at placement | -1.2 ps (TNS -2.4 ps) | runs/placement.rst |
-| setup at SS, placed, top | within 50 ps at placement | -77.5 ps (TNS -141.2 ps), missed | runs/placement.rst |
+| setup at SS, placed, top | within 50 ps at placement | +1.9 ps worst slack (first run -77.5 ps) | runs/placement.rst |
 | setup and hold, flat, extracted, SS and FF | 0 ps | not run | |
 | insertion delay | 595 ps | not run (no clock tree yet) | |
 | skew over both levels, tap spread | 100 ps, 15 ps | not run | |
@@ -89,9 +89,6 @@ cause. The main open items are these.
 - The bench's stall run fails: on a legal crowded Qm 8 configuration the lane
   holds `re_tready` low for 12 edges in the data phase (runs/stall_diagnosis.rst).
   Until it passes, no mutant can be judged.
-- The top misses setup at placement by 77.5 ps on the `llrN_start` input
-  path, whose first register was placed beside its lane rather than in the
-  east ring (runs/placement.rst).
 - The lane maps to 58,002 cells against the planned 48,000, within the size
   check's 1.5 times.
 - Not made yet: the clock H-tree and trees of both levels, routing, GDS,
