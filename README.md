@@ -95,5 +95,5 @@ cause. The main open items are these.
   hand-off views, the full `signoff run` of both levels, flat timing, the
   project's own scripts for insertion, skew, tap spread, hold-buffer and
   SLVT shares, scan shift and four-state reset simulation, and coverage.
-- `make ci` runs about 40 minutes, over the 20 minutes aimed at, because it
+- `make ci` runs about 25 minutes, over the 20 minutes aimed at, because it
   synthesizes and places the lane from a clean checkout.
