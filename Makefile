@@ -58,7 +58,7 @@ rtl_files  = $(foreach list,$(1),$(list) $(shell grep -hv '^\s*\(#\|$$\)' $(list
 flow_files = $(ROOT)/flow/common/asap7.mk $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/constraints/$(1).sdc \
              $(wildcard $(ROOT)/flow/scripts/synth_*.tcl)
 hooks      = $(wildcard $(addprefix $(ROOT)/flow/scripts/,$(addsuffix .tcl,$(1)_pins $(1)_floorplan \
-               $(1)_pdn $(1)_place pin_rows scan_swap scan_stitch place_repair)))
+               $(1)_pdn $(1)_place pin_rows scan_swap scan_stitch place_repair place_legal_repair)))
 
 # ----------------------------------------------------------------------------
 # Lane

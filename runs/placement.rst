@@ -19,14 +19,16 @@ derates and 30 ps of setup uncertainty.
 =========  ===============  ==========  ==========  ===========  ============
 level      die (um)         WNS (ps)    TNS (ps)    utilization  synth cells
 =========  ===============  ==========  ==========  ===========  ============
-aic_lane   187.9 x 170.6    -1.2        -2.4        55%          58,002
-aic        411.4 x 350.2    -77.5       -141.2      89%          28,129
-aic, fix   411.4 x 350.2    +1.9        0           89%          28,129
+aic_lane   183.2 x 164.2    -1.2        -2.4        55%          58,002
+aic        421.4 x 350.2    -77.5       -141.2      89%          28,129
+aic, fix   421.4 x 350.2    +1.9        0           89%          28,129
 =========  ===============  ==========  ==========  ===========  ============
 
 The lane meets the target of timing within 50 ps of the period at placement.
 Its utilization counts the eight banks, and the top's counts the four lanes
-as macros. The top's die is 1.17:1.
+as macros. The top's die is 1.20:1. Later runs with a setup repair after legalization
+and a ten-cycle scan-enable setup in the flow SDCs are recorded in
+runs/legal_setup_repair.rst (lane -1.0 ps, top -4.0 ps).
 
 Top's worst path
 ================

@@ -4,3 +4,5 @@ trial_q16,6d5dfb0,aic_lane,synthesis,,,,,,9064,58015,trial_synthesis.rst
 place_lane,651f5c5,aic_lane,detailed placement,-0.0012,-0.0024,,,,16159,58002,placement.rst
 place_top,651f5c5,aic,detailed placement,-0.0775,-0.1412,,,,130249,28129,placement.rst
 place_top_fix,9eeceb6,aic,detailed placement,0.0019,0,,,,130658,28129,placement.rst
+place_lane_2,0570f44,aic_lane,detailed placement,-0.0010,-0.0023,,,,16218,58002,legal_setup_repair.rst
+place_top_2,0570f44,aic,detailed placement,-0.0040,-0.0137,,,,130435,28129,legal_setup_repair.rst

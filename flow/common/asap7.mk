@@ -34,4 +34,5 @@ export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 export POST_GLOBAL_PLACE_TCL  = $(AIC_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(AIC_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(AIC_SCRIPTS)/place_legal_repair.tcl
 export SKIP_REPORT_METRICS    = 0

@@ -1,7 +1,8 @@
 # ============================================================================
 # scan_stitch.tcl : chain the scan flops by location
 # ============================================================================
-# Each chain k runs from scan_in[k] to scan_out[k], for k in AIC_SCAN_CHAINS.
+# Every scan flop's SE pin joins scan_en here, and each chain k runs from
+# scan_in[k] to scan_out[k], for k in AIC_SCAN_CHAINS.
 # The flops are cut into one band per chain, each band into an even number
 # of strips, and the strips are walked back and forth, so that every chain
 # starts and ends on the side of its ports. SDFH has only QN, so every
@@ -26,13 +27,21 @@ proc output_net {block inst} {
 }
 
 # ----------------------------------------------------------------------------
-# Ports and flops
+# Ports, flops and scan enable
 # ----------------------------------------------------------------------------
+set enable_port [$block findBTerm scan_en]
+set enable_net  [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+  set enable_net [odb::dbNet_create $block scan_en]
+  $enable_port connect $enable_net
+}
+
 set chains $::env(AIC_SCAN_CHAINS)
 set flops  {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lappend flops $inst
+    [$inst findITerm SE] connect $enable_net
   }
 }
 set first_port [[$block findBTerm "scan_in\[[lindex $chains 0]\]"] getBBox]

@@ -5,19 +5,11 @@
 # cell of the same drive and flavour and keeps its name. SDFH has only QN,
 # which is what the plain flops drive already. Flops whose D comes straight
 # from a scan_in port or a lane's scan_out pin already sit on a lane chain
-# and are left as they are.
+# and are left as they are. SE and SI stay open until the chains are
+# stitched after global placement, because the placer's timing-driven
+# repair took 13 minutes over the lane's 17,000-load enable net.
 set block [ord::get_db_block]
 set db    [ord::get_db]
-
-# ----------------------------------------------------------------------------
-# Scan enable
-# ----------------------------------------------------------------------------
-set enable_port [$block findBTerm scan_en]
-set enable_net  [$enable_port getNet]
-if {$enable_net eq "NULL"} {
-  set enable_net [odb::dbNet_create $block scan_en]
-  $enable_port connect $enable_net
-}
 
 # ----------------------------------------------------------------------------
 # Flops to replace
@@ -65,7 +57,6 @@ foreach entry $plain {
       [$twin findITerm [[$pin getMTerm] getName]] connect $net
     }
   }
-  [$twin findITerm SE] connect $enable_net
   if {[$inst isPlaced]} {
     $twin setOrient [$inst getOrient]
     $twin setLocation {*}[$inst getLocation]

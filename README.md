@@ -12,8 +12,8 @@ partition `aic_lane` hardened once and placed four times under the top `aic`.
 ![placed top: four lanes in the quadrants, hold SRAMs in the spine](runs/aic_small.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size (runs/placement.rst), and both meet setup at placement with ideal
-clocks. The clock H-tree, routing and the sign-off runs of layout and timing
+size (runs/placement.rst), and both are within 5 ps of the period at
+placement with ideal clocks. The clock H-tree, routing and the sign-off runs of layout and timing
 have not been made yet. See "Open items".
 
 ## Targets and measured results
@@ -25,15 +25,15 @@ figure and the run that gave it.
 |---|---|---|---|
 | throughput, data phase | 1000 RE per kcycle | 1000 in the workload run; 986 in the stall run (missed) | bench, `signoff run signoff/aic.toml --only lock,design,bench`, commit 143c68d |
 | first LLR after start | 9 cycles at most | 8 | same run |
-| setup at SS, placed, lane | within 50 ps at placement | -1.2 ps (TNS -2.4 ps) | runs/placement.rst |
-| setup at SS, placed, top | within 50 ps at placement | +1.9 ps worst slack (first run -77.5 ps) | runs/placement.rst |
+| setup at SS, placed, lane | within 50 ps at placement | -1.0 ps (TNS -2.3 ps) | runs/legal_setup_repair.rst |
+| setup at SS, placed, top | within 50 ps at placement | -4.0 ps (TNS -13.7 ps); first run -77.5 ps | runs/legal_setup_repair.rst |
 | setup and hold, flat, extracted, SS and FF | 0 ps | not run | |
 | insertion delay | 595 ps | not run (no clock tree yet) | |
 | skew over both levels, tap spread | 100 ps, 15 ps | not run | |
 | hold buffers, SLVT share | 10% of area, 28% of cells | not run (no SLVT used so far) | |
 | channel width | 12 um | 12 um, set by the top floorplan script | runs/placement.rst |
 | starting utilization, lane | 54% | 55% | runs/placement.rst |
-| die aspect ratio | about 1.2:1 | 411.4 x 350.2 um, 1.17:1 | runs/placement.rst |
+| die aspect ratio | about 1.2:1 | 421.4 x 350.2 um, 1.20:1 | runs/placement.rst |
 | static IR drop | 2.5% top, 0.5% lane | not run | |
 | lane size | 48,000 cells planned | 58,002 cells at QUEUE_DEPTH 16 | runs/trial_synthesis.rst |
 | mutants | 26 of 30, 14 of 20 | not judged while the stall run fails; 26 and 18 (top), 28 and 20 (lane) with it left out | signoff/pending |
@@ -89,6 +89,12 @@ cause. The main open items are these.
 - The bench's stall run fails: on a legal crowded Qm 8 configuration the lane
   holds `re_tready` low for 12 edges in the data phase (runs/stall_diagnosis.rst).
   Until it passes, no mutant can be judged.
+- The top's worst placed paths (-4.0 ps) run from `u_input.beat_data` to
+  `u_lane_mux.entry_lane` through about 20 levels of logic and need a register
+  stage. `aic_spine_llr_link` uses `llrN_start` before its first register and
+  closes only because the placement hook puts those registers at the pin.
+  Hold has not been repaired (ideal clocks), and the lane's global placement
+  ended at a congestion of 1.15, a routing risk.
 - The lane maps to 58,002 cells against the planned 48,000, within the size
   check's 1.5 times.
 - Not made yet: the clock H-tree and trees of both levels, routing, GDS,
