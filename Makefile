@@ -114,8 +114,12 @@ $(LANE)/cts.key: FORCE
 # failing the stage.
 LANE_GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Repair after global route takes every hold miss but only the worst fifth of
+# the setup misses, which the extracted routing reads 20 to 45 ps better.
+LANE_GRT_VARS = TNS_END_PERCENT=20
+
 $(LANE)/route.key: FORCE
-	$(call update_key,$@,$(LANE_ROUTE_HOOKS),$(LANE_GRT_ARGS) $(FLOW_HOME))
+	$(call update_key,$@,$(LANE_ROUTE_HOOKS),$(LANE_GRT_ARGS) $(LANE_GRT_VARS) $(FLOW_HOME))
 
 $(LANE)/final.key: FORCE
 	$(call update_key,$@,$(LANE_FINAL_HOOKS),$(FLOW_HOME))
@@ -125,7 +129,7 @@ $(LANE)/cts.done: $(LANE)/place.done $(LANE)/cts.key
 	touch $@
 
 $(LANE)/global_route.done: $(LANE)/cts.done $(LANE)/route.key
-	$(call orfs,aic_lane,base,do-5_1_grt,GLOBAL_ROUTE_ARGS="$(LANE_GRT_ARGS)")
+	$(call orfs,aic_lane,base,do-5_1_grt,GLOBAL_ROUTE_ARGS="$(LANE_GRT_ARGS)" $(LANE_GRT_VARS))
 	touch $@
 
 $(LANE)/route.done: $(LANE)/global_route.done

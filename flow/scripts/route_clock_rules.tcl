@@ -14,11 +14,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 927 "Cleared the non-default rule of $cleared clock nets."
 
-# The floorplan stored the clock layers as M4 to M5, so the clock is given
-# every signal layer here. Without the rule, about 2,000 of horizontal
-# overflow still stayed in the band east of the banks with the platform's
-# 25% reserve on every layer, and 45 (37 of them on M4) with 15%, at a
-# mean usage of 33%. With 10% on the larger outline, 3 gcells stayed over
-# by one track (1 on M2, 2 on M4) after 30 rounds, so the reserve is 8%.
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock layers
+# The tree is balanced with M5 wire, but on M2 the global router gave the
+# leaf nets twice that resistance, and the flops' arrivals spread from 85 to
+# 166 ps. On M4 and M5 alone, a leaf net along the north banks went round
+# them and came 128 ps late. M3 to M5 gave the smallest spread (118 ps) and
+# hold misses at global route (run record on the lane's clock layers).
+set_routing_layers -clock M3-$::env(MAX_ROUTING_LAYER)
+
+# Capacity
+# With the platform's 25% reserve about 2,000 gcells stayed over in the band
+# east of the banks, 45 with 15%, and 3 by one track with 10%.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.08

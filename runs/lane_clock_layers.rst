@@ -1,0 +1,60 @@
+===============================
+Lane clock layers at global route
+===============================
+
+The lane's first global route on the 187.272 x 168.210 um outline (commit
+f898593) had no overflow, but its repair ran for 9,433 s and ended with
+setup at -167.3 ps and hold at -69.1 ps FF. The tree had been balanced with
+M5 wire (19 ohm/um), while the global router took the clock on M2 to M5,
+where M2 and M3 have 46 and 36 ohm/um and the banks block M2 and M4 on
+their way across. Flop insertion at SS went from 318 to 403 ps after the
+tree to 340 to 506 ps at global route, and the repair met hold misses of
+up to -110 ps on the bank sum registers.
+
+Trials
+======
+
+Global route alone was run three times on the tree's database, with the
+clock on different layers and the same 8% reserve, and timed with the
+global-route parasitics before any repair:
+
+.. code-block:: text
+
+   M2-M5  [INFO FLW-0925] Insertion to flops at slow: min 340.3, mean 396.6, max 506.0 ps, spread 165.7 ps
+   M3-M5  [INFO FLW-0925] Insertion to flops at slow: min 347.8, mean 397.4, max 465.9 ps, spread 118.1 ps
+   M4-M5  [INFO FLW-0925] Insertion to flops at slow: min 339.6, mean 389.7, max 562.9 ps, spread 223.4 ps
+
+On M4 and M5 alone, the leaf net ``clknet_5_24__leaf_clk_regs`` (10 loads
+along the foot of the north banks, 97 um across) went round three banks,
+and its wire delay grew from 18.4 ps with placement parasitics to 146.6 ps.
+A comparison of every clock net's worst wire delay under both estimates
+found 44 nets more than 10 ps slower at global route. Apart from that one,
+all are 11 to 38 ps slower, and most of them are the sum and command
+register nets of banks 1, 2 and 5, whose loads sit on both sides of a bank.
+
+The following table gives the timing at global route before repair, at SS
+unless marked.
+
+==========================  ===============  ===============  ===============
+Clock layers                M2-M5            M3-M5            M4-M5
+==========================  ===============  ===============  ===============
+setup WNS                   -108.8 ps        -80.0 ps         -157.8 ps
+hold WNS, SS / FF           -109.8 (worst)   -24.5 / -45.6    -88.1 / -128.7
+hold TNS at FF              -67,768 ps       -13,545 ps       -4,615 ps
+flop insertion spread       165.7 ps         118.1 ps         223.4 ps
+==========================  ===============  ===============  ===============
+
+The M2-M5 column comes from the flow's own run, as its repair reported at
+the start of each pass (hold after the setup pass, worst over both
+corners), and the insertion line from its report after repair.
+
+The clock now takes M3 to M5. The repair after global route takes every
+hold miss but only the worst fifth of the setup misses (TNS_END_PERCENT of
+20), because setup reads 20 to 45 ps better once the routing is extracted.
+
+Open
+====
+
+The tree builder places the leaf nets without regard to the banks, so about
+40 clock nets still cross a bank at global route. Splitting such nets by
+the side of the bank that their loads sit on was not tried.
