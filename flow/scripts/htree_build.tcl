@@ -18,8 +18,7 @@ foreach master_name [lsort -unique [lmap lib_cell [get_lib_cells */BUFx*_ASAP7_7
 set buffer_masters [lmap entry [lsort -integer -index 0 $buffer_masters] {
   [ord::get_db] findMaster [lindex $entry 1]
 }]
-set trunk_master [lindex $buffer_masters end]
-set tap_master   [lindex $buffer_masters end]
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 proc pin_centre {pin} {
   set box [$pin getBBox]
@@ -109,7 +108,9 @@ foreach pin $lane_pins {
 # Trunk
 # ----------------------------------------------------------------------------
 # From the clk pin east along the middle of the south ring, then north on
-# the arm's axis to the centre, with a buffer at least every 200 um.
+# the arm's axis to the centre, with a buffer at least every 130 um. Longer
+# segments gave the same delay per micron at the slow corner but a slower
+# edge at each buffer input.
 lassign [pin_centre $clock_port] port_x port_y
 set ring_y [expr {([$core yMin] + [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box yMin}]]) / 2}]
 set trunk  [list [list $port_x [expr {[$core yMin] + $dbu}]] [list $port_x $ring_y] \
@@ -118,7 +119,7 @@ set trunk_length 0
 foreach from [lrange $trunk 0 end-1] to [lrange $trunk 1 end] {
   set trunk_length [expr {$trunk_length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
 }
-set stages [expr {int(ceil($trunk_length / (200.0 * $dbu)))}]
+set stages [expr {int(ceil($trunk_length / (130.0 * $dbu)))}]
 
 set ::htree_buffers {}
 set input $clock_net
@@ -134,39 +135,17 @@ set centre_net $input
 # H-tree and lane taps
 # ----------------------------------------------------------------------------
 # M7 runs north and south to the branch points, M6 east and west from there
-# over the hold SRAM columns. Each tap buffer stands in the arm beside its
-# lane's clock pin, just past the end of the SRAM that lies against the pin,
-# so that the lane's clock input hangs on a few microns of wire only.
-proc tap_location {pin side} {
-  set block  [ord::get_db_block]
-  set dbu    [$block getDbUnitsPerMicron]
-  lassign [pin_centre $pin] x y
-  set x      [expr {$x - $side * round(2.0 * $dbu)}]
-  set margin [expr {round(1.5 * $dbu)}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "aic_lane"} continue
-    set box [$inst getBBox]
-    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-      return [list $x [expr {[$box yMin] - $margin}]]
-    }
-    return [list $x [expr {[$box yMax] + $margin}]]
-  }
-  return [list $x $y]
-}
-
+# to the lanes' clock pins, which are the taps. Each row's branch buffer
+# stands on the arm's axis midway between its two pins and drives both.
+# A tap buffer per lane added about 10 ps at the slow corner for no gain in
+# spread, because the four pins carry the same load.
 dict for {row pins} $rows {
   set branch_y [expr {round([tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_centre $pin] 1}]] / 2.0)}]
   set branch_net [clock_net clk_branch_$row]
   clock_buffer htree_branch_$row $trunk_master $centre_x $branch_y $centre_net $branch_net
   foreach pin $pins {
-    set lane [[$pin getInst] getName]
-    set side [expr {[lindex [pin_centre $pin] 0] < $centre_x ? -1 : 1}]
-    set tap_net [clock_net clk_tap_[string map {/ _ . _} $lane]]
     $pin disconnect
-    $pin connect $tap_net
-    clock_buffer htree_tap_${row}_[expr {$side < 0 ? "west" : "east"}] $tap_master \
-      {*}[tap_location $pin $side] $branch_net $tap_net
+    $pin connect $branch_net
   }
 }
 
@@ -188,12 +167,13 @@ foreach pin $sram_pins {
 }
 
 # ----------------------------------------------------------------------------
-# Wide wires
+# Wire spacing
 # ----------------------------------------------------------------------------
-# The trunk and branch nets take twice the width and spacing on M6 and M7,
-# which halves their resistance. Their wires make about a third of the
-# arrival at the lanes' clock pins at the slow corner.
-create_ndr -name htree -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# The trunk and branch nets keep one free track on each side on M6 and M7,
+# which lowers their coupling capacitance. They keep the default width,
+# because the kit allows only odd multiples of it (M6.W.3) and the
+# extraction rules give a wider wire the same resistance.
+create_ndr -name htree -spacing {M6 0.064 M7 0.064}
 foreach net [htree_nets] {
   $net setNonDefaultRule [$block findNonDefaultRule htree]
 }
@@ -201,19 +181,17 @@ foreach net [htree_nets] {
 # ----------------------------------------------------------------------------
 # Buffer sizes
 # ----------------------------------------------------------------------------
-# The taps and the branches are sized as levels, and the trunk stage by
-# stage from the centre back, for the earliest mean arrival at the lanes'
-# clock pins at the slow corner. A stronger buffer replaces a weaker one
-# only if it gains over a picosecond.
+# The branches are sized as one level, and the trunk stage by stage from
+# the centre back, for the lowest latest arrival at the lanes' clock pins at
+# the slow corner, which sets the insertion. A stronger buffer replaces
+# a weaker one only if it gains over a picosecond.
 set corner    [lindex $::env(CORNERS) 0]
 set lane_sink [lmap pin $lane_pins {sta::find_pin [[$pin getInst] getName]/clk}]
 set groups    {}
-foreach level {tap branch} {
-  lappend groups [lmap inst $::htree_buffers {
-    if {![string match htree_${level}_* [$inst getName]]} continue
-    set inst
-  }]
-}
+lappend groups [lmap inst $::htree_buffers {
+  if {![string match htree_branch_* [$inst getName]]} continue
+  set inst
+}]
 for {set stage $stages} {$stage >= 0} {incr stage -1} {
   lappend groups [list [$block findInst htree_trunk_$stage]]
 }
@@ -227,7 +205,7 @@ foreach insts $groups {
     }
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set arrival [mean [lmap pin $lane_sink {clock_arrival $pin $corner}]]
+    set arrival [tcl::mathfunc::max {*}[lmap pin $lane_sink {latest_arrival $pin $corner}]]
     if {![llength $best] || $arrival < [lindex $best 1] - 1.0} {
       set best [list $master $arrival]
     }
@@ -235,7 +213,7 @@ foreach insts $groups {
   foreach inst $insts {
     $inst swapMaster [lindex $best 0]
   }
-  utl::info FLW 932 [format "%s: %s, lane clock pins at %.1f ps at %s" [[lindex $insts 0] getName] \
+  utl::info FLW 932 [format "%s: %s, latest lane clock pin at %.1f ps at %s" [[lindex $insts 0] getName] \
     [[lindex $best 0] getName] [lindex $best 1] $corner]
 }
 unset_propagated_clock [all_clocks]
@@ -255,6 +233,11 @@ foreach inst $::htree_buffers {
 # net above them is the trunk and the H-tree, which must stay as built. The
 # gated nets are renamed, because the tree builder finds no net whose name
 # holds escaped brackets.
+#
+# The tree builder's own choice, BUFx24 with small clusters, gave the spine
+# eight levels and flops from 415 to 662 ps at the slow corner. BUFx12f has
+# less delay of its own at these loads, and clusters of 40 sinks within 80 um
+# take two levels off, which brought the latest spine flop to 553 ps.
 set tree_nets [list [$spine_net getName]]
 foreach pin [$spine_net getITerms] {
   set inst [$pin getInst]
@@ -265,5 +248,6 @@ foreach pin [$spine_net getITerms] {
     lappend tree_nets [$gated getName]
   }
 }
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -balance_levels -repair_clock_nets]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 80 -repair_clock_nets]
 utl::info FLW 921 "H-tree: $stages trunk stages over [expr {$trunk_length / $dbu}] um, [llength $spine_pins] spine sinks, tree nets $tree_nets"

@@ -149,53 +149,55 @@ proc lane_tree_path {corner side} {
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-# The lanes' clock pins arrive with each lane's own insertion, which the
-# timer takes from the clock tree paths of the lane's view. The tap driver's
-# output gives the H-tree's own arrival.
+# Each lane's clock pin is its tap. The timer leaves the lane's own tree out
+# of the arrival at the pin, so the insertion to the latest lane flop adds
+# the latest clock tree path of the lane's view.
 proc write_htree_report {path} {
   sta::worst_slack_cmd max
   set corners $::env(CORNERS)
+  set slow    [lindex $corners 0]
   set stream  [open $path w]
-  set format  "%-26s %10s %10s %12s %12s %14s"
-  puts $stream [format $format "Lane tap (ps)" "tap [lindex $corners 0]" "tap [lindex $corners 1]" \
-    "pin [lindex $corners 0]" "pin [lindex $corners 1]" "latest [lindex $corners 0]"]
-  set taps {}
-  set pins {}
+  set format  "%-26s %10s %10s %12s"
+  puts $stream [format $format "Lane tap (ps)" "mean $slow" "mean [lindex $corners 1]" "latest $slow"]
+  set pins   {}
   set latest {}
   foreach lane [macro_insts aic_lane] {
-    set pin    [sta::find_pin [$lane getName]/clk]
-    set driver [[[$lane findITerm clk] getNet] getFirstOutput]
-    set row    {}
-    foreach corner $corners {
-      set time [clock_arrival [sta::find_pin [[$driver getInst] getName]/Y] $corner]
-      dict lappend taps $corner $time
-      lappend row [format %.1f $time]
-    }
+    set pin [sta::find_pin [$lane getName]/clk]
+    set row {}
     foreach corner $corners {
       set time [clock_arrival $pin $corner]
       dict lappend pins $corner $time
       lappend row [format %.1f $time]
     }
-    set time [latest_arrival $pin [lindex $corners 0]]
+    set time [latest_arrival $pin $slow]
     lappend latest $time
     lappend row [format %.1f $time]
     puts $stream [format $format [get_full_name $pin] {*}$row]
   }
   set row {}
-  foreach values [list [dict get $taps [lindex $corners 0]] [dict get $taps [lindex $corners 1]] \
-                       [dict get $pins [lindex $corners 0]] [dict get $pins [lindex $corners 1]] $latest] {
+  foreach values [list [dict get $pins $slow] [dict get $pins [lindex $corners 1]] $latest] {
     lappend row [format %.1f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
   }
   puts $stream [format $format "spread" {*}$row]
   puts $stream ""
 
   # Insertion over both levels, against the specification's 595 ps
-  set slow      [lindex $corners 0]
+  set top       [tcl::mathfunc::max {*}$latest]
   set inside    [lane_tree_path $slow max]
-  set insertion [expr {[tcl::mathfunc::max {*}$latest] + $inside}]
-  puts $stream [format "%-34s %8.1f ps at %s" "Lane tree, view's latest path" $inside $slow]
-  puts $stream [format "%-34s %8.1f ps at %s, limit 595.0 ps (%s)" "Insertion to the latest lane flop" \
+  set insertion [expr {$top + $inside}]
+  puts $stream [format "%-36s %8.1f ps at %s" "Top, clk to the latest lane tap" $top $slow]
+  puts $stream [format "%-36s %8.1f ps at %s" "Lane tree, view's latest path" $inside $slow]
+  puts $stream [format "%-36s %8.1f ps at %s, limit 595.0 ps (%s)" "Insertion to the latest lane flop" \
     $insertion $slow [expr {$insertion <= 595.0 ? "met" : "missed"}]]
+  puts $stream ""
+
+  # Stage by stage along the trunk and H-tree
+  puts $stream [format "%-26s %-22s %10s %10s" "Trunk and H-tree buffer" "cell" "latest $slow" "worst slew"]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [htree_drivers]] {
+    set output [sta::find_pin [$inst getName]/Y]
+    puts $stream [format "%-26s %-22s %10.1f %10.1f" [$inst getName] [[$inst getMaster] getName] \
+      [latest_arrival $output $slow] [get_property $output slew_max]]
+  }
   puts $stream ""
 
   puts $stream [format "%-28s %s" "Trunk and H-tree net" "guide length (um) by layer"]

@@ -3,6 +3,17 @@
 # ============================================================================
 source [file join [file dirname [info script]] htree_report.tcl]
 
+# Guide length of a net off M6 and M7 in um, via stacks at its pins aside.
+proc length_off_htree_layers {net} {
+  set length 0
+  dict for {layer microns} [guide_lengths $net] {
+    if {$layer ni {M6 M7}} {
+      incr length $microns
+    }
+  }
+  return $length
+}
+
 # ----------------------------------------------------------------------------
 # Trunk and H-tree nets
 # ----------------------------------------------------------------------------
@@ -10,27 +21,84 @@ source [file join [file dirname [info script]] htree_report.tcl]
 # reaches no register, the spine tree's upper levels and pad chains too, and
 # those overflowed on M6 and M7 alone. So the whole design is routed with
 # the clock on M4 to M7 first, and only the nets driven by the trunk and
-# branch buffers are then torn up and routed again on M6 and M7.
-set htree_nets [htree_nets]
-utl::info FLW 931 "Rerouting [llength $htree_nets] trunk and H-tree nets on M6 and M7"
-
-# Swapping a buffer's master marks its nets for the incremental router, so
-# each trunk and branch buffer is swapped to its twin and back.
-global_route -start_incremental
-foreach inst [htree_drivers] {
-  set master [$inst getMaster]
-  $inst swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_R} [$master getName]]]
-  $inst swapMaster $master
+# branch buffers are then routed again on M6 and M7.
+set htree_nets [lmap inst [htree_drivers] {[$inst findITerm Y] getNet}]
+set before     0
+foreach net $htree_nets {
+  incr before [length_off_htree_layers $net]
 }
-set_routing_layers -clock M6-M7
+utl::info FLW 931 "Rerouting [llength $htree_nets] trunk and H-tree nets on M6 and M7, $before um off them"
+
+# The incremental router takes a net again only if its pins have moved, and
+# a swapped master keeps them in place (GRT-0009 with 0 nets). Each net is
+# therefore replaced by a new one with the same name, rule and pins, which
+# the router routes as new.
+global_route -start_incremental
+set block [ord::get_db_block]
+foreach net $htree_nets {
+  set name  [$net getName]
+  set rule  [$net getNonDefaultRule]
+  set pins  [$net getITerms]
+  set fresh [odb::dbNet_create $block ${name}_htree]
+  $fresh setSigType CLOCK
+  if {$rule ne "NULL"} {
+    $fresh setNonDefaultRule $rule
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+}
+
+# The branch nets end on the lanes' clock pins, which the router counts as
+# register clocks, so it gives them the signal range. Only these nets are
+# routed in this pass, and the signal range is set back afterwards.
+set_routing_layers -signal M6-M7 -clock M6-M7
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_htree.rpt
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set after 0
+foreach net [lmap inst [htree_drivers] {[$inst findITerm Y] getNet}] {
+  incr after [length_off_htree_layers $net]
+}
+if {$after > 0} {
+  utl::warn FLW 935 "Trunk and H-tree nets keep $after um of guides off M6 and M7"
+} else {
+  utl::info FLW 936 "Trunk and H-tree nets routed on M6 and M7 only"
+}
+
+# ----------------------------------------------------------------------------
+# Slew repair on the last routes
+# ----------------------------------------------------------------------------
+# The flow repairs slew only on the first route. The router detours nets
+# around full gcells in the south ring and over the lanes, where only M6
+# runs east and west, and the nets that timing repair and its legalization
+# change are routed after that repair. The output net of res_tdata[25]
+# ended the last pass at 32 fF for 58 um between its pins, with 416 ps of
+# slew. Slew is therefore repaired again on the final routes.
+estimate_parasitics -global_routing
+utl::info FLW 939 "Slew violations after the last incremental route: [sta::max_slew_violation_count]"
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+estimate_parasitics -global_routing
+set slew_misses [sta::max_slew_violation_count]
+if {$slew_misses > 0} {
+  utl::warn FLW 940 "Slew violations left after repair: $slew_misses"
+  report_check_types -max_slew -violators
+} else {
+  utl::info FLW 941 "No slew violations after repair"
+}
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
 write_htree_report $::env(REPORTS_DIR)/5_htree.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

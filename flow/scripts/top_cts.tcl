@@ -90,6 +90,34 @@ set_propagated_clock [all_clocks]
 update_arrivals
 
 # ----------------------------------------------------------------------------
+# Lane target and spine wires
+# ----------------------------------------------------------------------------
+# The lanes' flops arrive at the clock pin plus the lane's own insertion,
+# which the timer leaves out at the pin. The spine aims at their mean, the
+# midpoint of the view's earliest and latest clock tree paths, taken while
+# the trunk and H-tree are estimated on M6 and M7.
+set lane_inside [expr {([lane_tree_path $corner min] + [lane_tree_path $corner max]) / 2.0}]
+set lane_pins   [mean_arrival [macro_clock_pins aic_lane] $corner]
+set lane_flops  [expr {$lane_pins + $lane_inside}]
+set spine_entry [sta::find_pin htree_spine/A]
+set entry_htree [clock_arrival $spine_entry $corner]
+utl::info FLW 934 [format "Lane flops at %.1f ps at %s, %.1f ps inside the lane" $lane_flops $corner $lane_inside]
+
+# The spine's clock wires route mostly on M2 to M5, at 19 to 46 ohm/um
+# against 12 on M6 and M7, so the spine is judged from here on with every
+# clock wire at the average of M3 to M5. That average put the spine's mean
+# within 4 ps of its global route on the first pass's placement. The trunk
+# then reads later too, so the lanes' target moves by the same amount,
+# measured at the spine's entry.
+set spine_layers {M3 M4 M5}
+set_wire_rc -clock -layers $spine_layers
+update_arrivals
+set shift     [expr {[clock_arrival $spine_entry $corner] - $entry_htree}]
+set lane_goal [expr {$lane_flops + $shift}]
+utl::info FLW 937 [format "Spine clock wires on %s: entry %.1f ps later, lanes' flops aimed at %.1f ps at %s" \
+  $spine_layers $shift $lane_goal $corner]
+
+# ----------------------------------------------------------------------------
 # Leaf padding
 # ----------------------------------------------------------------------------
 # The tree builder leaves the spine's leaves about 100 ps apart, and the
@@ -131,20 +159,13 @@ proc pad_leaves {leaves corner master stage ceiling} {
   }
 }
 
-# The lanes' flops arrive at the clock pin plus the lane's own insertion,
-# which the timer leaves out at the pin. The spine aims at their mean, the
-# midpoint of the view's earliest and latest clock tree paths.
-set lane_inside [expr {([lane_tree_path $corner min] + [lane_tree_path $corner max]) / 2.0}]
-set lane_flops  [expr {[mean_arrival [macro_clock_pins aic_lane] $corner] + $lane_inside}]
-utl::info FLW 934 [format "Lane flops at %.1f ps at %s, %.1f ps inside the lane" $lane_flops $corner $lane_inside]
-
 set ::leaf_pads 0
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set before [leaf_means $leaves $corner]
 utl::info FLW 928 [format "Spine leaves: %d, from %.1f to %.1f ps at %s" [dict size $before] \
   [tcl::mathfunc::min {*}[dict values $before]] [tcl::mathfunc::max {*}[dict values $before]] $corner]
 foreach stage {18.0 18.0} {
-  pad_leaves $leaves $corner $leaf_master $stage $lane_flops
+  pad_leaves $leaves $corner $leaf_master $stage $lane_goal
   update_arrivals
 }
 set after [leaf_means $leaves $corner]
@@ -175,11 +196,10 @@ $fanout setPlacementStatus PLACED
 [$fanout findITerm Y] connect [clock_net clk_hold_srams]
 update_arrivals
 
-set target [expr {[mean_arrival [macro_clock_pins aic_lane] $corner] + $lane_inside}]
-lassign [pad_ahead [$root findITerm A] $leaf_master htree_pad [inst_centre $root] $target \
+lassign [pad_ahead [$root findITerm A] $leaf_master htree_pad [inst_centre $root] $lane_goal \
   [list mean_arrival $spine_pins $corner] 64] pads spine
 utl::info FLW 922 [format "Spine: %d pad buffers, flops at %.1f ps against %.1f ps at %s" \
-  $pads $spine $target $corner]
+  $pads $spine $lane_goal $corner]
 
 # ----------------------------------------------------------------------------
 # Hold SRAM clocks
@@ -229,14 +249,25 @@ dict for {sram driver} $drivers {
     [$sram getName] $chain [lindex $best 0] [clock_arrival $pin $hold_corner] $goal $hold_corner]
 }
 
+# Figures at both estimates. The lanes and the trunk read true on M6 and
+# M7, the spine and the SRAM leads on the spine's layers.
+update_arrivals
+write_htree_report $::env(REPORTS_DIR)/4_htree_spine.rpt
+set spine_times [lmap pin $spine_pins {clock_arrival $pin $corner}]
+utl::info FLW 938 [format "Spine flops at %s, entry aligned: mean %.1f ps, latest %.1f ps, lanes' flops %.1f ps" $corner \
+  [expr {[mean $spine_times] - $shift}] [expr {[tcl::mathfunc::max {*}$spine_times] - $shift}] $lane_flops]
+set_wire_rc -clock -layers {M6 M7}
 update_arrivals
 write_htree_report $::env(REPORTS_DIR)/4_htree.rpt
+set_wire_rc -clock -layers $spine_layers
 
 # ----------------------------------------------------------------------------
 # Repair on the built tree
 # ----------------------------------------------------------------------------
 # The port budgets move to the registers' mean arrival once the tree exists,
-# so the constraints are read again before repair.
+# so the constraints are read again before repair. Clock wires stay on the
+# spine's layers, which puts the lanes' clock pins later than they will
+# route by the difference on the branch nets alone.
 set ::clock_tree_built 1
 source $::env(AIC_FLOW_SDC)
 estimate_parasitics -placement
