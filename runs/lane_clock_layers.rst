@@ -52,9 +52,48 @@ The clock now takes M3 to M5. The repair after global route takes every
 hold miss but only the worst fifth of the setup misses (TNS_END_PERCENT of
 20), because setup reads 20 to 45 ps better once the routing is extracted.
 
+Global route with repair
+========================
+
+The flow's global route with these settings (commit 8922d47, 8 threads)
+took 5,066 s, of which the repair took 3,727 s. It had no overflow. Setup
+repair ended at -2.9 ps, and hold repair stopped on a bank sum register
+whose path is also setup-critical:
+
+.. code-block:: text
+
+   Total          3443357       1043602           30.31%             0 /  0 /  0
+       final |       0 |     192 |            0 |    +1.0% | -46.078 | -200.561 | g_bank[1].u_bank.sum_data[48]$_DFF_P_/D
+   [INFO FLW-0924] slow: setup WNS -38.8 ps, TNS -1740.3 ps, hold WNS 13.0 ps, TNS 0.0 ps
+   [INFO FLW-0924] fast: setup WNS 293.0 ps, TNS 0.0 ps, hold WNS -18.7 ps, TNS -118.1 ps
+   [INFO FLW-0925] Insertion to flops at slow: min 343.6, mean 394.1, max 528.4 ps, spread 184.8 ps, 17419 pins
+
+The following table compares the two global routes after their repair.
+
+==========================  ===============  ===============
+Figure                      f898593, M2-M5   8922d47, M3-M5
+==========================  ===============  ===============
+repair time                 9,433 s          3,727 s
+setup WNS / TNS, SS         -167.3 / -642.0  -38.8 / -1,740.3
+hold WNS, SS / FF           -20.5 / -69.1    +13.0 / -18.7
+hold TNS at FF              -3,250.9 ps      -118.1 ps
+hold buffers at this step   308              192
+flop insertion, SS          340.3 to 506.0   343.6 to 528.4
+bank lead at FF             45.5 to 120.1    45.7 to 71.3
+==========================  ===============  ===============
+
+The setup TNS is larger because only a fifth of the endpoints were
+repaired. The latest flop is again on a leaf net that crosses the banks,
+``g_bank[0].u_bank.macro_read`` at 527.7 ps. Detailed routing began from
+this database. Its first two passes left 84,571 and then 50,120
+violations, about 35 minutes each, so the lane is close to the routing
+capacity of M2 to M5 at this outline.
+
 Open
 ====
 
 The tree builder places the leaf nets without regard to the banks, so about
 40 clock nets still cross a bank at global route. Splitting such nets by
-the side of the bank that their loads sit on was not tried.
+the side of the bank that their loads sit on was not tried. Neither was a
+tree with fewer levels (larger sink clusters), which would also shorten the
+lane's part of the insertion.

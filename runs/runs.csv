@@ -18,3 +18,7 @@ cts_lane_2,b8993db,aic_lane,clock tree,-0.0005,-0.0006,-0.0306,,,,79763,lane_tre
 cts_lane_3,2375940,aic_lane,clock tree,-0.0027,-0.0029,0.0095,,,,70675,lane_tree_holds_scan_order.rst
 cts_lane_4,a5a5b72,aic_lane,clock tree,-0.0014,-0.0014,0.0097,,,,,lane_tree_holds_scan_order.rst
 place_lane_5,a5a5b72,aic_lane,detailed placement,-0.0032,-0.0516,,,,,,lane_tree_holds_scan_order.rst
+grt_lane_3,8922d47,aic_lane,global route,-0.0388,-1.7403,-0.0187,0,,,,lane_clock_layers.rst
+cts_top_2,,aic,clock tree,-0.0564,-0.5643,-0.0490,,,136430,39792,top_htree.rst
+grt_top_2,,aic,global route,-0.1336,-0.5156,0.0071,0,,137060,,top_htree.rst
+cts_top_3,62f617d,aic,clock tree,-0.1246,-2.7107,-0.1194,,,,,top_htree.rst

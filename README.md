@@ -12,15 +12,17 @@ partition `aic_lane` hardened once and placed four times under the top `aic`.
 ![routed top: four lane outlines in the quadrants, hold SRAMs in the spine](runs/aic_routed.png)
 
 **Status: not signed off.** The RTL, the reference model and the testbench
-are complete at full size. The lane was rebuilt on a larger outline
-(187.272 x 168.210 um, 54.0% starting utilization) with data-path holds in
-place of the late clock-gate enables and scan chains ordered by clock net
-after the tree: after its tree and repair, setup is within 1.4 ps and hold
-is met at SS and FF with 3,124 hold buffers
-(runs/lane_tree_holds_scan_order.rst), and its global route has no
-overflow. Neither level has been detailed-routed on this RTL, and neither
-has had its full sign-off run. The routed picture above is of an earlier
-top. See "Open items".
+are complete at full size. The lane (187.272 x 168.210 um, 54.0% starting
+utilization) is through its clock tree and global route: with the clock on
+M3 to M5 the global route has no overflow, setup -38.8 ps at SS and hold
+-18.7 ps at FF after its repair (runs/lane_clock_layers.rst). Its detailed
+routing was in progress when these figures were written, with 50,120
+violations after two passes. The top's H-tree now routes on M6 and M7 and
+its spine is judged on the wires it routes on, but the top misses setup by
+about 125 ps after its tree, and insertion is 627 to 639 ps against 595 ps
+(runs/top_htree.rst). Neither level has a GDS on this RTL or a full
+sign-off run. The routed picture above is of an earlier top. See "Open
+items".
 
 ## Targets and measured results
 
@@ -37,19 +39,19 @@ figure and the run that gave it.
 | setup at SS, placed, lane | within 50 ps at placement | -4.1 ps (TNS -51.5 ps) | runs/lane_clock_tree.rst |
 | setup at SS, placed, top | within 50 ps at placement | -4.0 ps (TNS -13.7 ps) | runs/legal_setup_repair.rst |
 | setup and hold, lane, after the tree | 0 ps | setup -1.4 ps, hold +17.9 ps (SS) and +9.7 ps (FF), 3,124 hold buffers | runs/lane_tree_holds_scan_order.rst, commit a5a5b72 |
-| setup, lane, global route | 0 ps | -62.5 ps, overflow 0 | runs/lane_clock_tree.rst |
-| SRAM clock lead | 40 to 50 ps | lane banks 43.6 to 49.8 ps at FF; hold SRAMs 42.0 to 50.4 ps at FF | runs/lane_clock_tree.rst, runs/top_clock_tree.rst |
+| setup and hold, lane, global route | 0 ps | setup -38.8 ps (SS), hold -18.7 ps (FF), overflow 0 | runs/lane_clock_layers.rst, commit 8922d47 |
+| SRAM clock lead | 40 to 50 ps | lane banks 45.7 to 71.3 ps at FF after global route; hold SRAMs 42.8 to 48.2 ps at FF at the top's tree step | runs/lane_clock_layers.rst, runs/top_htree.rst |
 | setup and hold, flat, extracted, SS and FF | 0 ps | not run (no routed level) | |
-| insertion delay | 595 ps | lane alone 390 ps at SS; about 1 ns at the top on the placed lane's views (estimate) | runs/lane_clock_tree.rst, runs/top_clock_tree.rst |
-| tap spread | 15 ps | 35.2 ps at SS, 28.8 ps at FF on the routed top (9.7 and 8.3 ps at placement), on the placed lane's views (estimate) | runs/top_clock_tree.rst |
-| skew over both levels | 100 ps | not judged; the lane alone spreads its flops over 101 ps at SS, the spine about 60 ps | runs/lane_clock_tree.rst, runs/top_clock_tree.rst |
-| setup and hold, top, routed | 0 ps | setup -295.5 ps, hold -173.6 ps, 0 routing violations, GDS written, on the placed lane's views | runs/top_clock_tree.rst |
-| hold buffers, SLVT share | 10% of area, 28% of cells | not judged; the lane took 12,495 hold buffers after its tree; no SLVT used | runs/lane_clock_tree.rst |
+| insertion delay | 595 ps | 639.0 ps at SS to the latest lane flop (top 270.7 ps after global route on the lane's clock-tree views); lane alone 343.6 to 528.4 ps after its global route | runs/top_htree.rst, runs/lane_clock_layers.rst |
+| tap spread | 15 ps | 1.1 ps at SS, 1.3 ps at FF after the top's global route, on the lane's clock-tree views | runs/top_htree.rst |
+| skew over both levels | 100 ps | not judged on a routed top; the lane alone spreads its flops over 184.8 ps at SS after global route, and the spine's leaves span 240 ps at SS | runs/lane_clock_layers.rst, runs/top_htree.rst |
+| setup and hold, top | 0 ps | setup -124.6 ps, hold -119.4 ps at the tree step on the lane's clock-tree views; the top on this RTL is not routed | runs/top_htree.rst |
+| hold buffers, SLVT share | 10% of area, 28% of cells | not judged on a routed level; the lane took 3,124 hold buffers after its tree and 192 more at global route | runs/lane_tree_holds_scan_order.rst, runs/lane_clock_layers.rst |
 | channel width | 12 um | 11.88 um between the lane rows (placed top) | scripts/checks/channels.py |
 | starting utilization, lane | 54% | 54.0% | `make check-floorplan`, commit a5a5b72 |
-| die outline, top | about 1.2:1 | 421.416 x 350.190 um, 147,576 um2, 1.20:1 | runs/placement.rst |
+| die outline, top | about 1.2:1 | 429.624 x 358.290 um, 1.20:1 | flow/aic/config.mk, commit a5a5b72 |
 | static IR drop | 2.5% top, 0.5% lane | not run | |
-| lane size | 48,000 cells planned | 59,509 cells after synthesis | runs/bank_forwarding.rst |
+| lane size | 48,000 cells planned | 61,719 cells after synthesis | runs/lane_tree_holds_scan_order.rst |
 | scan chains | every flop on a chain | 4 lane chains of 4,220 flops shifted clean (placed lane) | scripts/checks/scan_shift.sh, commit 901a8fa |
 | reset, four-state | no unknown control output | none in 660 cycles, quiet and with a transfer after reset | scripts/checks/reset_sim.sh |
 
@@ -80,7 +82,7 @@ Other targets:
 | `make lane-trial` | trial synthesis of the lane at QUEUE_DEPTH 8 and 16 |
 | `make lane-place` | lane synthesis, floorplan and placement |
 | `make lane-cts` | lane clock tree, bank clock lead and repair |
-| `make lane-route`, `make lane-final` | lane routing, fill, extraction and GDS |
+| `make lane-route`, `make lane-eco`, `make lane-final` | lane routing, timing repair on the extracted routing, fill, extraction and GDS |
 | `make lane-views` | lane LEF and Liberty views from the routed lane, one corner per session |
 | `make top-place` | top synthesis, floorplan and placement on the lane views |
 | `make check-reset`, `make check-scan-lane` | the project's reset and scan simulations |
@@ -115,7 +117,8 @@ coverage does not join CI yet.
 ## Open items
 
 Each miss of a sign-off run stands in signoff/pending with its figure and
-cause. The main open items are these.
+cause, and the project's own targets stand there under keys without a
+colon. The main open items are these.
 
 - The bench's stall run fails in its second slot: on a legal Qm 8
   configuration with a filler jump after a reserved gap, the lane holds
@@ -123,34 +126,27 @@ cause. The main open items are these.
   design review R16). A third queue slot per stream would need a depth of
   24, outside the accepted 4 to 16. While the run fails, the sign-off
   command judges neither coverage nor mutants.
-- The lane's tree spreads its flops over 101 ps at SS, which costs 12,495
-  hold buffers, and the clock-gate enables miss setup by up to 62.5 ps at
-  global route. Detailed routing, GDS, hand-off views and the lane's full
-  sign-off run have not been made.
-- The top is routed to GDS with no routing violation, on the placed lane's
-  views of commit 901a8fa, at -295.5 ps of setup and -173.6 ps of hold, and
-  its tap spread reads 35.2 ps after extraction. Its insertion
-  is about 1 ns, over the 595 ps limit, mostly from the placed view's 1.7 pF
-  clock pin. The trunk and H-tree do not stay on M6 and M7. The top's full
-  sign-off run is open, and so are flat
-  timing, skew over both levels, IR drop (the bumps of finding R12 are
-  written by `top_bumps.tcl` but not yet in the sign-off configuration) and
-  the hold-buffer and SLVT shares. The top's sign-off configuration names
-  no LEF, Liberty or GDS for the lane yet.
-- Flat timing on the placed databases (estimated parasitics, ideal clocks)
-  reads -69 ps of setup from a lane's `in_ready` to the spine's beat queue,
-  a path that may need a register stage in the spine. The top's placed
-  paths through `u_input.beat_data` and `llrN_start` were closed at
-  placement only by moving registers beside their pins.
-- The lane maps to 59,509 cells against the planned 48,000, within the size
+- The lane's detailed routing is slow to converge (84,571 and 50,120
+  violations after its first two passes), so M2 to M5 at this outline are
+  close to full. Its ECO stage (`make lane-eco`, flow/scripts/lane_eco.tcl)
+  was tried only on the global-route database. GDS, hand-off views and the
+  lane's full sign-off run have not been made on this RTL.
+- The lane's tree builder places about 40 clock nets across a bank, which
+  the router must go round: flop insertion at SS spreads over 184.8 ps
+  after global route (85 ps after the tree), and the bank leads at FF reach
+  71 ps. A tree with fewer levels and nets split by bank side are the next
+  steps; neither was tried.
+- Insertion is 627 to 639 ps at SS against 595 ps. The top's part cannot go
+  below about 262 ps over the 504 um path from the southwest `clk` pin to
+  the far lane pin with these buffers, so the lane's own tree (about 370 to
+  400 ps on its latest paths) must shrink.
+- The top misses setup by about 125 ps and hold by about 119 ps after its
+  tree on the lane's clock-tree views: the spine's leaves span 240 ps at SS
+  and its mean is about 49 ps after the lanes' flops, and the worst paths
+  end at output ports. The top has not been routed or signed off on this
+  RTL, and flat timing, the hold-buffer and SLVT shares, IR drop and scan
+  shift on routed databases have not run.
+- The lane maps to 61,719 cells against the planned 48,000, within the size
   check's 1.5 times.
 - The per-stream queue that replaced the plan's crossbar queue has had no
   design review of its own.
-- The top's H-tree scripts are partly untried. `htree_route.tcl` rerouted
-  no net in its one test (GRT-0009, 0 nets), so the trunk and branches still
-  route mostly on M4 and M5. The per-stage trunk sizing and the M6/M7 width
-  rule in `htree_build.tcl`, and the spine's lane-flop target in
-  `top_cts.tcl`, have not been through a full tree run. On the lane's
-  clock-tree views the tap spread was 0.2 ps at placement, but insertion
-  came to 292.4 + 344.2 = 636.6 ps at SS against 595 ps, and the spine flops
-  arrived at a mean of 673 ps.
