@@ -72,28 +72,20 @@ if {$after > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Slew repair on the last routes
+# Slew on the last routes
 # ----------------------------------------------------------------------------
-# The flow repairs slew only on the first route. The router detours nets
-# around full gcells in the south ring and over the lanes, where only M6
-# runs east and west, and the nets that timing repair and its legalization
-# change are routed after that repair. The output net of res_tdata[25]
-# ended the last pass at 32 fF for 58 um between its pins, with 416 ps of
-# slew. Slew is therefore repaired again on the final routes.
-estimate_parasitics -global_routing
-utl::info FLW 939 "Slew violations after the last incremental route: [sta::max_slew_violation_count]"
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+# The flow repairs slew only on the first route, and nets changed by timing
+# repair are routed after it. The output net of res_tdata[25] ended one
+# pass at 32 fF for 58 um between its pins, with 416 ps of slew. A second
+# repair_design here stopped with EST-0104 once the H-tree nets had been
+# replaced, so the misses are only reported.
 estimate_parasitics -global_routing
 set slew_misses [sta::max_slew_violation_count]
 if {$slew_misses > 0} {
-  utl::warn FLW 940 "Slew violations left after repair: $slew_misses"
+  utl::warn FLW 940 "Slew violations after the last incremental route: $slew_misses"
   report_check_types -max_slew -violators
 } else {
-  utl::info FLW 941 "No slew violations after repair"
+  utl::info FLW 941 "No slew violations after the last incremental route"
 }
 
 # ----------------------------------------------------------------------------
