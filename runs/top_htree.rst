@@ -296,6 +296,43 @@ was made. The H-tree pass of that step left 316 um of guides off M6 and M7
 
    [WARNING FLW-0935] Trunk and H-tree nets keep 316 um of guides off M6 and M7
 
+Second global route
+===================
+
+With the slew repair taken out of ``htree_route.tcl``, the second pass's
+global route ran to the end in 2,299 s on four threads, with no overflow.
+Its repair ended at -183.8 ps of setup on output ``llr2_avail`` and at
+-146.1 ps of hold on ``g_link[2].u_link.lane_start``, and 64 slew misses
+remain after the last incremental route, 13 of them on clock pins in
+``g_canceller[0]``:
+
+.. code-block:: text
+
+   Total          8121324        755193            9.30%             0 /  0 /  0
+   [WARNING FLW-0935] Trunk and H-tree nets keep 316 um of guides off M6 and M7
+   [WARNING FLW-0940] Slew violations after the last incremental route: 64
+   worst slack max -185.9
+   worst slack min -140.1
+   tns max -1423.3
+
+The tap report (``reports/5_htree.rpt``) gives the following figures.
+
+==============================  ============
+Figure (ps, SS unless FF)       global route
+==============================  ============
+lane taps, latest               274.9 to 275.5
+tap spread, SS / FF             0.6 / 0.7
+insertion, latest lane flop     643.8
+spine flops, mean               584.6
+spine flops, earliest / latest  538.8 / 650.3
+lanes' mean flop arrival        544.3
+SRAM lead at FF                 46.1 to 55.3
+==============================  ============
+
+The 316 um off M6 and M7 are ``clk_centre`` on M5, from the centre buffer
+north and south to the branch buffers. Detailed routing was started from
+this database to see the top's routing violations, with the timing above.
+
 Open
 ====
 
@@ -310,9 +347,10 @@ Open
 * The worst setup paths end at output ports (``llr2_avail``,
   ``scan_out[19]``) and the worst hold paths at input registers. Their
   launch and capture clocks were not traced in this pass.
-* The global route step with the reordered slew repair was still running
-  when this record was written. Its slew misses, spine and SRAM arrivals
-  and slack are not recorded here.
+* The second global route stopped in its slew repair with EST-0104
+  (``inconsistent parasitics state``), since ``repair_design`` ran after
+  the H-tree nets had been replaced. The step now only reports slew
+  misses, and the global route was run again (see below).
 * The 13 clock pins in ``g_canceller[0]`` with 320 to 328 ps of slew after
   the first pass's global route are on a clock net, which ``repair_design``
   does not touch.
