@@ -84,10 +84,36 @@ bank lead at FF             45.5 to 120.1    45.7 to 71.3
 
 The setup TNS is larger because only a fifth of the endpoints were
 repaired. The latest flop is again on a leaf net that crosses the banks,
-``g_bank[0].u_bank.macro_read`` at 527.7 ps. Detailed routing began from
-this database. Its first two passes left 84,571 and then 50,120
-violations, about 35 minutes each, so the lane is close to the routing
-capacity of M2 to M5 at this outline.
+``g_bank[0].u_bank.macro_read`` at 527.7 ps.
+
+Detailed routing
+================
+
+Detailed routing started from this database on 8 threads and was stopped
+after its sixth pass, 4 h 30 min in, because it was not converging:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 84571.
+   [INFO DRT-0199]   Number of violations = 50120.
+   [INFO DRT-0199]   Number of violations = 47010.
+   [INFO DRT-0199]   Number of violations = 34251.
+   [INFO DRT-0199]   Number of violations = 30310.
+   [INFO DRT-0199]   Number of violations = 27441.
+
+Its report after the sixth pass (iteration 5) lists 26,016 violations,
+with at most 10,000 of one kind. They are end-of-line keep-outs (10,000),
+shorts (7,942), metal spacing (2,712), end-of-line spacing (2,525) and
+cut spacing (2,073), on M4 (8,394), M2 (7,608) and M3 (6,657). Nearly all
+lie in the band between the two bank rows, from x = 40 to 120 um and
+y = 40 to 120 um, where the queue and combine logic of all eight banks is
+placed at the placer's density of 0.62. Global routing with an 8% reserve
+counted no overflow there, so its capacity figure was too optimistic for
+this band, and the global router's M2 to M5 usage of 30% over the lane
+says little about it. Lower placement density in that band (padding or a
+routability-driven placement) and a larger reserve are the next steps;
+neither was run. The lane has no routed database, GDS or hand-off views
+on this RTL.
 
 Open
 ====

@@ -16,8 +16,8 @@ are complete at full size. The lane (187.272 x 168.210 um, 54.0% starting
 utilization) is through its clock tree and global route: with the clock on
 M3 to M5 the global route has no overflow, setup -38.8 ps at SS and hold
 -18.7 ps at FF after its repair (runs/lane_clock_layers.rst). Its detailed
-routing was in progress when these figures were written, with 50,120
-violations after two passes. The top's H-tree now routes on M6 and M7 and
+routing did not converge (27,441 violations after six passes) and was
+stopped. The top's H-tree now routes on M6 and M7 and
 its spine is judged on the wires it routes on, but the top misses setup by
 about 125 ps after its tree, and insertion is 627 to 639 ps against 595 ps
 (runs/top_htree.rst). Neither level has a GDS on this RTL or a full
@@ -126,11 +126,14 @@ colon. The main open items are these.
   design review R16). A third queue slot per stream would need a depth of
   24, outside the accepted 4 to 16. While the run fails, the sign-off
   command judges neither coverage nor mutants.
-- The lane's detailed routing is slow to converge (84,571 and 50,120
-  violations after its first two passes), so M2 to M5 at this outline are
-  close to full. Its ECO stage (`make lane-eco`, flow/scripts/lane_eco.tcl)
-  was tried only on the global-route database. GDS, hand-off views and the
-  lane's full sign-off run have not been made on this RTL.
+- The lane's detailed routing did not converge: 84,571 violations after
+  its first pass and 27,441 after its sixth, when it was stopped after
+  4 h 30 min (runs/lane_clock_layers.rst). The violations lie in the band
+  between the bank rows, where the banks' queue and combine logic is
+  placed at a density of 0.62. Its ECO stage (`make lane-eco`,
+  flow/scripts/lane_eco.tcl) was tried only on the global-route database.
+  GDS, hand-off views and the lane's full sign-off run have not been made
+  on this RTL.
 - The lane's tree builder places about 40 clock nets across a bank, which
   the router must go round: flop insertion at SS spreads over 184.8 ps
   after global route (85 ps after the tree), and the bank leads at FF reach
