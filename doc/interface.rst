@@ -325,11 +325,16 @@ RE1   ``re_tready`` is 1 at each edge from f to t, for any legal
 RE2   ``re_tready`` is 0 at each edge from t + 1 to l - 3, that is, until all
       four lanes have sent their last LLR beat of the slot. It is 1 again at
       some edge no later than l + 8.
-RE3   After the last beat of a configuration packet, and before edge f of a
-      slot that has no packet, ``re_tready`` is 0 until every lane has taken
-      its last beat at least 12 edges before and all four lanes show
-      ``in_ready``. Within a packet beats can be taken at consecutive edges.
-      No other rate is specified before edge f.
+RE3   Let c be the edge that takes the last beat of a configuration
+      packet, and w the last edge up to c that takes a configuration beat
+      to a lane register (a layer register of index 0 to 5, or N_RE) before
+      edge f of its slot. ``re_tready`` is 0 at each edge from c + 1 to
+      e - 1 and is 1 at edge e, the later of c + 3 and w + 17 (block
+      specification, section 3.1). With no such beat since reset, e is
+      c + 3. Before edge f of a slot that has no packet, ``re_tready`` is 0
+      until every lane has taken its last beat at least 12 edges before and
+      all four lanes show ``in_ready``. Within a packet beats can be taken
+      at consecutive edges. No other rate is specified before edge f.
 ====  =======================================================================
 
 3.2 ACK port

@@ -74,6 +74,36 @@ least 12 cycles before and all four lanes show ``in_ready``. This covers the
 9 cycles in which a lane recomputes its stream bases (section 7.1), so the
 data phase starts without a stall.
 
+Only a beat that writes a lane register is forwarded, that is a layer
+register of index 0 to 5 or N_RE. Any other configuration beat, C_INIT
+included, writes no entry into the beat queue (section 6.5) and does not
+delay the port. Ahead of the data phase the lanes' position stages are
+empty, so a lane takes a configuration beat at the edge after it is
+offered. The path of a forwarded beat taken at edge w is given in the
+following table.
+
+=======  ================================================================
+Edge     Event
+=======  ================================================================
+w        beat taken into the port register
+w + 1    entry written into the beat queue
+w + 2    entry moved to the lane input registers, and the 12-cycle wait
+         started, because the queue was not empty
+w + 3    beat taken by its lanes, and the wait started again, because
+         ``in_valid`` was still high
+w + 15   wait ended
+w + 16   ``re_tready`` register loaded with 1
+w + 17   ``re_tready`` is 1
+=======  ================================================================
+
+The last beat of a packet, taken at edge c, clears the ``re_tready``
+register at edge c, and the beat, still in the port register, keeps it at 0
+at edge c + 1. With no forwarded beat in flight the register is loaded with
+1 at edge c + 2. If w is the last edge up to c that took a forwarded beat,
+``re_tready`` is therefore 0 from edge c + 1 and is 1 again at the later of
+edges c + 3 and w + 17. The port opens at that edge exactly, which rule RE3
+of the WANGARATTA-AIC interface states at the ports.
+
 The layer registers are listed in the following table. The first six are
 forwarded to the layer's lane as the whole 32-bit value, and the lane keeps
 the bits of the table (section 7.1).
@@ -1045,7 +1075,7 @@ back_to_back  consecutive slots with partial final words and no   R2
 pressure      ``res_tready`` held low, credits trickling, start   R5
               before ``llrN_avail``, early ACK responses,
               configuration beats in the data phase and to
-              unused addresses
+              unused addresses, also as a packet of their own
 reset         resets of 4 to 7 cycles in the data phase, in       R7, R15
               readout, with an ACK due and in the bank clear,
               each followed by a full slot, and 8 credits
@@ -1067,7 +1097,7 @@ stall         crowded legal Qm 8 slots near a filler jump and     R5, R16
 
 All twelve runs pass on the RTL at ``QUEUE_DEPTH`` 16 in ``signoff run
 signoff/aic.toml --only lock,design,bench``, and coverage and mutants pass
-at both levels (head wait run record). The testbench checks the buffer
+at both levels (top survivors run record). The testbench checks the buffer
 contents in every run. The figures are given in the following table.
 
 ================  ========  ============  ===================
@@ -1181,12 +1211,10 @@ and the run records.
 
 A mutant that the testbench does not catch gets a bench slot that shows it,
 unless no legal input can. The survivors of the last mutant runs at both
-levels (top survivors run record) are all of the second kind. Top 108 alone
-changes an output under legal inputs, the edge at which ``re_tready`` rises
-ahead of a slot's data phase, and the interface leaves that edge open. The
-sign-off command did not prove them equivalent, so they count against its
-bars. They are listed in the following table by the number that the
-command's default draw gives them at each level.
+levels (top survivors run record) are all of the second kind. The sign-off
+command did not prove them equivalent, so they count against its bars.
+They are listed in the following table by the number that the command's
+default draw gives them at each level.
 
 =====  ======  ==========================================================
 Level  Number  Change
@@ -1196,8 +1224,6 @@ top    12      bit 3 of the next step count of lane 1's position unit
                stuck at 1 outside reset and configuration
 top    91      lane 2's ``last_word`` of stream 2 loaded on every stage 4
                load, with or without an LLR of that stream
-top    108     the spine input's ``forward_valid`` raised by every
-               configuration beat, not only by those for a lane
 top    110     ``macro_read`` of lane 2's bank 2 raised by write commands
                as well as reads
 lane   20      ``idle`` of bank 3 without the issued stage
@@ -1223,17 +1249,6 @@ The reasons are given below.
   coalescer is empty before its next LLR, and at Qm 2 stream 2 never holds
   a word. Qm changes only by a configuration beat, which the lane takes
   after the release of the slot before, so no send changes.
-* Top 108. Every configuration beat taken before the data phase then writes
-  an entry into the spine's beat queue. A beat that no lane register takes
-  (C_INIT, the common registers other than N_RE, or an unused address)
-  writes one with an empty lane mask, which no lane is offered, so every
-  lane takes the same beats. The entry keeps ``lanes_idle`` low for a cycle
-  and restarts the wait of 12 cycles (section 3.1), so after a packet that
-  ends with such beats the port opens for the first data beat a few edges
-  later. Rule RE3 of the WANGARATTA-AIC interface, section 3.1, bounds that
-  wait from below only. Each taken beat still writes at most one entry, and
-  the lanes take a configuration beat as soon as it arrives, so the beats
-  of a packet are still taken at consecutive edges.
 * Top 110. The read data register then also loads in the cycle after each
   write command, with the old word that the macro returns for the written
   address. The register is used only two cycles after a read command, by

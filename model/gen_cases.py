@@ -735,6 +735,9 @@ def pressure():
     case.configure(None, common(n_re, runs, 40, 90))
     case.run_slot(two_bits(1, 0), mid_config=[(10, (address(0, 0), 4)), (599, (address(4, 0), 17))])
     case.run_slot(one_bit(1), mid_config=[(0, (address(1, 3), 0)), (1, (address(1, 0), 8))])
+
+    # Packet of ignored beats alone
+    case.configure(extra=ignored)
     case.run_slot(DTX_ALT)
     return case
 

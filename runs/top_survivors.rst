@@ -111,3 +111,73 @@ Not run
 
 The netlist bench, gate-level simulation and the remaining sign-off checks
 were not run.
+
+Survivor 108 caught
+===================
+
+Rule RE3 of the WANGARATTA-AIC interface, section 3.1, now gives the edge
+at which ``re_tready`` rises after a configuration packet. With the
+packet's last beat taken at edge c and the last beat to a lane register at
+edge w, the port is 1 again at the later of c + 3 and w + 17, and 0 at every
+edge in between. The block specification, section 3.1, derives these edges
+from the port register, the beat queue and the 12-cycle wait. The
+testbench checks the rule after every packet and fails with an ``RE3``
+message. The pressure run gained a packet of ignored beats alone ahead of
+its last slot (``model/gen_cases.py``, ``tests/cases/pressure.txt``), so
+the c + 3 term is reached as well. The RTL is unchanged.
+
+A copy of the bench that printed each check showed 92 checks over the
+twelve runs, 91 bound by w + 17 and one, in the pressure run, by c + 3.
+With a scratch copy of the RTL that holds the mutant's condition at 1, all
+twelve runs fail on rule RE3 alone, with 1 to 20 errors each, for example:
+
+.. code-block:: text
+
+   ERROR test=workload cycle=313: RE3: re_tready 0 at edge 313, after the packet that ended at edge 302 and a lane register beat at edge 296
+
+Bench copies with w + 18 and with c + 4 fail the pressure run with
+``re_tready 1 at edge ..., before edge ...``, at each of the four checks
+there that w + 17 binds and at the one that c + 3 binds. None of these copies is in the repository.
+
+The sign-off runs give:
+
+.. code-block:: text
+
+   signoff run signoff/aic.toml --only lock,design,bench,coverage,mutants
+   PASS  bench        15 of 15 items passed, 204 s
+   PASS  coverage     3 of 3 items passed, 214 s
+   PASS  mutants      2 of 2 items passed, 1100 s
+
+   signoff run signoff/aic_lane.toml --only lock,design,bench
+   PASS  bench        15 of 15 items passed, 81 s
+
+   signoff run signoff/aic_lane.toml --only lock,design,bench,coverage,mutants
+   PASS  bench        15 of 15 items passed, 143 s
+   PASS  coverage     3 of 3 items passed, 183 s
+   PASS  mutants      2 of 2 items passed, 596 s
+
+The draws are unchanged at both levels, and top mutant 108 is caught by the
+back_to_back run. Every lane mutant keeps its earlier verdict. The
+following table compares the figures with those above.
+
+==============================  ==================  ==================
+Figure                          before              after
+==============================  ==================  ==================
+top mutants, all                28 of 30            28 of 30
+top mutants, control            17 of 20            18 of 20
+top survivors                   11, 12, 91, 108,    11, 12, 91, 110
+                                110
+top lines and branches          99.50%, 99.08%      99.50%, 99.08%
+lane mutants, all               28 of 30            28 of 30
+lane mutants, control           20 of 20            20 of 20
+lane survivors                  20, 23              20, 23
+lane lines and branches         99.42%, 99.08%      99.42%, 99.08%
+top bench simulation            23.4 s              24.0 s
+lane bench simulation           21.2 s              22.6 s
+==============================  ==================  ==================
+
+The simulation times are the command's own count, on a machine shared with
+other runs. The lane's second run took 25.1 s.
+
+The netlist bench, gate-level simulation and the remaining sign-off checks
+were not run.

@@ -15,6 +15,8 @@ module aic_tb;
   localparam int CLEAR_LIMIT     = 272;
   localparam int ACK_WINDOW      = 4;
   localparam int FIRST_LLR_EDGES = 8;
+  localparam int PACKET_EDGES    = 3;
+  localparam int FORWARD_EDGES   = 17;
   localparam int CREDIT_WINDOW   = 9;
   localparam int MAX_CYCLES      = 400000;
   // A rerun can step through 32,768 RE indices with nothing moving at the
@@ -184,6 +186,9 @@ module aic_tb;
   bit  in_data = 1'b0;
   int  wait_slot = -1;
   int  ready_rise = -1;
+  int  packet_end = -1;
+  int  forward_edge = -1;
+  int  ready_due = -1;
   int  last_llr_edge = -1;
   longint phase_cycles = 0;
   longint phase_beats = 0;
@@ -464,6 +469,8 @@ module aic_tb;
 
     in_data = 1'b0;
     wait_slot = -1;
+    forward_edge = -1;
+    ready_due = -1;
     ack_due = 1'b0;
     ack_wait = -1;
     reports_pending = 0;
@@ -659,6 +666,15 @@ module aic_tb;
     end
   endfunction
 
+  // Layer registers 0 to 5 and the common N_RE are forwarded to the lanes
+  function automatic bit lane_register(logic [15:0] address);
+    if (address[15:12] != 4'd0 || address[7:4] != 4'd0)
+      return 1'b0;
+    if (address[11:8] < 4'd4)
+      return address[3:0] <= 4'd5;
+    return address[11:8] == 4'd4 && address[3:0] == 4'd0;
+  endfunction
+
   function automatic void sample_stream();
     re_accepted = re_tvalid && re_tready && rst_n && cleared;
     if (in_data && !re_tready && rst_n)
@@ -666,12 +682,37 @@ module aic_tb;
                       current_slot, stream_items[0].data[175:160]));
     if (wait_slot >= 0 && re_tready && ready_rise < 0 && cycle > slot_data_end[wait_slot])
       ready_rise = cycle;
+
+    // Port reopening after a configuration packet
+    if (ready_due >= 0 && rst_n) begin
+      if (cycle < ready_due && re_tready) begin
+        error($sformatf("RE3: re_tready 1 at edge %0d, before edge %0d, after the packet that ended at edge %0d",
+                        cycle, ready_due, packet_end));
+        ready_due = -1;
+      end else if (cycle == ready_due) begin
+        if (!re_tready)
+          error($sformatf("RE3: re_tready 0 at edge %0d, after the packet that ended at edge %0d and a lane register beat at edge %0d",
+                          cycle, packet_end, forward_edge));
+        ready_due = -1;
+      end
+    end
+
     if (!re_accepted)
       return;
     idle_cycles = 0;
 
     if (stream_items[0].kind == "C") begin
       configuration_beats++;
+      if (in_data)
+        return;
+      if (lane_register(stream_items[0].data[175:160]))
+        forward_edge = cycle;
+      if (stream_items[0].last) begin
+        packet_end = cycle;
+        ready_due = cycle + PACKET_EDGES;
+        if (forward_edge >= 0 && forward_edge + FORWARD_EDGES > ready_due)
+          ready_due = forward_edge + FORWARD_EDGES;
+      end
       return;
     end
 

@@ -35,7 +35,7 @@ figure and the run that gave it.
 | first LLR after start | 9 cycles at most | 8 | same run |
 | bench items | all | 15 of 15 at both levels | same run |
 | coverage, lines and branches | 90% | passes at both levels (3 of 3 items); 99.50% and 99.08% at the top and 99.42% and 99.08% at the lane | `signoff run ... --only lock,design,bench,coverage,mutants`, top survivors run record |
-| mutants | 26 of 30, 14 of 20 | 28 and 17 at the top, 28 and 20 at the lane; every survivor (top 11, 12, 91, 108 and 110, lane 20 and 23) is argued in the block specification, section 16.4 | same run, top survivors run record |
+| mutants | 26 of 30, 14 of 20 | 28 and 18 at the top, 28 and 20 at the lane; top 108 is caught by the check of rule RE3, and every survivor (top 11, 12, 91 and 110, lane 20 and 23) is argued in the block specification, section 16.4 | same run, top survivors run record |
 | setup at SS, placed, lane | within 50 ps at placement | -5.4 ps (TNS -43.3 ps) after the queue control was pipelined | runs/queue_timing.rst |
 | setup at SS, placed, top | within 50 ps at placement | -4.0 ps (TNS -13.7 ps) | runs/legal_setup_repair.rst |
 | setup and hold, lane, after the tree | 0 ps | setup -1.4 ps, hold +17.9 ps (SS) and +9.7 ps (FF), 3,124 hold buffers | runs/lane_tree_holds_scan_order.rst, commit a5a5b72 |
@@ -125,12 +125,6 @@ colon. The main open items are these.
   there is fetched, still holds `re_tready` low for a few cycles in the data
   phase (block specification, section 10.3). There, 17 different words
   reach one bank within three cycles. No bench run holds such a slot.
-- Top mutant 108 (the spine input's filler index condition) opens
-  `re_tready` for the first data beat a few edges later after a packet that
-  ends with registers no lane takes. Rule RE3 of the interface bounds that
-  wait from below only, so no bench check can catch it, and it is argued in
-  the block specification, section 16.4 (top survivors run record). An
-  upper bound in rule RE3 would make it testable.
 - The lane has not been routed. On the earlier RTL its detailed route
   stopped at 27,441 violations after six passes (runs/lane_clock_layers.rst).
   Spreading the cells (padding, density 0.58, now in the flow) kept timing
