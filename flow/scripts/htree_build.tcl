@@ -167,6 +167,69 @@ foreach pin $sram_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Ring branches
+# ----------------------------------------------------------------------------
+# The link port registers stand in the east ring, 190 um from the arm across
+# the eastern lanes. On the spine root they pulled the tree builder's upper
+# levels 77 um east of the centre, and their leaves were fed by one wire
+# over the southeast lane and 144 um of M5 along the ring, 90 ps after the
+# rest of the spine. The re_ input registers in the north ring, 180 um up
+# the arm, came 64 ps after the spine's middle leaves through the tree
+# builder's levels and a repaired 124 um wire, and missed hold at FF
+# against the input budgets. The port registers of each ring therefore get
+# a branch of their own from the centre, with repeaters at least every
+# 75 um, and the tree builder expands only its last net, at the middle of
+# the ring. Legalization puts some ring registers up to a ring width inside
+# the lanes' edge, and those join the branch too.
+proc ring_branch {name sinks from to input master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {int(ceil($length / (75.0 * $dbu)))}]
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set output [clock_net [expr {$stage == $stages ? "clk_$name" : "clk_${name}_$stage"}]]
+    set fraction [expr {$stage / double($stages)}]
+    clock_buffer htree_${name}_$stage $master [expr {$x0 + $fraction * ($x1 - $x0)}] \
+      [expr {$y0 + $fraction * ($y1 - $y0)}] $input $output
+    set input $output
+  }
+  foreach pin $sinks {
+    $pin disconnect
+    $pin connect $input
+  }
+  utl::info FLW 942 [format "%s ring branch: %d repeaters over %.1f um, %d sinks" $name [expr {$stages + 1}] \
+    [expr {$length / double($dbu)}] [llength $sinks]]
+  return $input
+}
+
+set lanes_east  [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box xMax}]]
+set lanes_north [tcl::mathfunc::max {*}[lmap box $lane_boxes {$box yMax}]]
+set lanes_south [tcl::mathfunc::min {*}[lmap box $lane_boxes {$box yMin}]]
+set east_from   [expr {2 * $lanes_east - [$core xMax]}]
+set north_from  [expr {2 * $lanes_north - [$core yMax]}]
+set south_from  [expr {2 * $lanes_south - [$core yMin]}]
+set ring_sinks  {east {} north {} south {}}
+foreach pin [$spine_net getITerms] {
+  if {[string match ICG* [[[$pin getInst] getMaster] getName]]} continue
+  lassign [pin_centre $pin] x y
+  if {$x > $east_from} {
+    dict lappend ring_sinks east $pin
+  } elseif {$y > $north_from} {
+    dict lappend ring_sinks north $pin
+  } elseif {$y < $south_from} {
+    dict lappend ring_sinks south $pin
+  }
+}
+set ring_nets {}
+lappend ring_nets [ring_branch east [dict get $ring_sinks east] [list $centre_x $centre_y] \
+  [list [expr {([$core xMax] + $lanes_east) / 2}] $centre_y] $centre_net $trunk_master]
+lappend ring_nets [ring_branch north [dict get $ring_sinks north] [list $centre_x [expr {$centre_y + 3 * $dbu}]] \
+  [list $centre_x [expr {([$core yMax] + $lanes_north) / 2}]] $centre_net $trunk_master]
+lappend ring_nets [ring_branch south [dict get $ring_sinks south] [list $centre_x [expr {$centre_y - 6 * $dbu}]] \
+  [list $centre_x [expr {([$core yMin] + $lanes_south) / 2}]] $centre_net $trunk_master]
+
+# ----------------------------------------------------------------------------
 # Wire spacing
 # ----------------------------------------------------------------------------
 # The trunk and branch nets keep one free track on each side on M6 and M7,
@@ -248,6 +311,7 @@ foreach pin [$spine_net getITerms] {
     lappend tree_nets [$gated getName]
   }
 }
+lappend tree_nets {*}[lmap net $ring_nets {$net getName}]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 80 -repair_clock_nets]
 utl::info FLW 921 "H-tree: $stages trunk stages over [expr {$trunk_length / $dbu}] um, [llength $spine_pins] spine sinks, tree nets $tree_nets"

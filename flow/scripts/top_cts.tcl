@@ -87,6 +87,66 @@ proc tree_clock_pins {net} {
 }
 
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Tree buffers over their loads
+# ----------------------------------------------------------------------------
+# The tree builder puts its buffers on the branch points of an ideal H-tree
+# over each net's sinks, and moves any that fall on a lane or an SRAM to a
+# free site. The cancellers' flops spread into the channel, and their leaf
+# buffers were left in the arm up to 152 um from the flops that they drive,
+# at up to 304 ps of clock slew at TT against a limit of 60. Every buffer
+# that the tree builder or its wire repair added is moved to the centre of
+# its loads, the deepest first so that each parent follows its children,
+# and the long wires that this leaves higher up are buffered again.
+proc tree_buffer {inst} {
+  if {[string match htree_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+
+proc tree_depth {inst} {
+  set depth 0
+  while {1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} {
+      return $depth
+    }
+    set inst [$driver getInst]
+    incr depth
+  }
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[tree_buffer $inst]} {
+    lappend tree_buffers [list $inst [tree_depth $inst]]
+  }
+}
+set moved 0
+foreach entry [lsort -integer -decreasing -index 1 $tree_buffers] {
+  set inst [lindex $entry 0]
+  set xs {}
+  set ys {}
+  foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [inst_centre [$pin getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {round([mean $xs] - [$master getWidth] / 2.0)}] \
+                    [expr {round([mean $ys] - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 945 "Tree buffers: $moved moved to the centre of their loads."
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
 update_arrivals
 
 # ----------------------------------------------------------------------------
@@ -207,9 +267,10 @@ utl::info FLW 922 [format "Spine: %d pad buffers, flops at %.1f ps against %.1f 
 # Each SRAM gets its own driver beside its clock pin, fed from the padded
 # root through the shared buffer and a chain whose length and last stage set
 # its arrival 40 to 50 ps ahead of its input registers at the fast corner,
-# where its hold binds.
+# where its hold binds. BUFx2 and BUFx3 are left out of the last stage,
+# because BUFx2 gave the SRAM clock pin 78 ps of slew at TT.
 set lead     45.0
-set sizes    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+set sizes    {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
 set shared   [[$fanout findITerm Y] getNet]
 set drivers  {}
 foreach sram [macro_insts fakeram_256x128] {
