@@ -881,6 +881,14 @@ outline is 192.024 x 172.530 um with a core of 189.864 x 170.370 um (32,347
 um\ :sup:`2`, 631 rows), which gives 54.0%. The outline is a multiple of
 the 0.216 um grid across and of the 0.27 um row height up.
 
+The banks of each row stand 44.72 um apart, with a gap of 28 um east of
+each bank, so the rows reach x = 152 um and leave 40 um at the port edge
+for the port registers and the front end. Each bank's queue slots then
+stay within about 50 x 80 um of their bank. With 12 um gaps the rows ended
+at x = 104 um, every slot's flops and clock tree spread over about
+140 x 60 um of the band, and global routing after the tree stayed over
+capacity there (lane bank pitch run record).
+
 14.3 Top outline
 ----------------
 
@@ -1211,7 +1219,7 @@ and the run records.
 
 A mutant that the testbench does not catch gets a bench slot that shows it,
 unless no legal input can. The survivors of the last mutant runs at both
-levels (top survivors run record) are all of the second kind. The sign-off
+levels (lane bank pitch run record) are all of the second kind. The sign-off
 command did not prove them equivalent, so they count against its bars.
 They are listed in the following table by the number that the command's
 default draw gives them at each level.
@@ -1219,12 +1227,12 @@ default draw gives them at each level.
 =====  ======  ==========================================================
 Level  Number  Change
 =====  ======  ==========================================================
-top    11      default scrambler mask of layer 3 read as 8'h07, not 8'h03
-top    12      bit 3 of the next step count of lane 1's position unit
+top    12      default scrambler mask of layer 3 read as 8'h07, not 8'h03
+top    13      bit 3 of the next step count of lane 1's position unit
                stuck at 1 outside reset and configuration
 top    91      lane 2's ``last_word`` of stream 2 loaded on every stage 4
                load, with or without an LLR of that stream
-top    110     ``macro_read`` of lane 2's bank 2 raised by write commands
+top    108     ``macro_read`` of lane 2's bank 2 raised by write commands
                as well as reads
 lane   20      ``idle`` of bank 3 without the issued stage
 lane   23      bit 5 of the 9-bit sum stuck at 0 in the compare with 127,
@@ -1233,12 +1241,12 @@ lane   23      bit 5 of the 9-bit sum stuck at 0 in the compare with 127,
 
 The reasons are given below.
 
-* Top 11. The default arm of the mask serves Qm 2, the only legal QM value
+* Top 12. The default arm of the mask serves Qm 2, the only legal QM value
   outside 4, 6 and 8. The mutant adds descrambling bit 2 to every RE of
   layer 3. The ACK symbol takes bits 0 and 1 alone, and in the lane bit 2
   only negates the LLR of stream 2, which no coalescer takes at Qm 2. Only
   an illegal QM value, whose LLRs are unspecified (section 3.2), shows it.
-* Top 12. After reset and after each configuration beat the counter then runs
+* Top 13. After reset and after each configuration beat the counter then runs
   0, 9, 10, ..., 15, 8 and rests at 9, where the design runs 0 to 8 and also
   rests at 9. A base is selected by the low three bits of the count less 1,
   and the compares with 0 and 8 are true in the same cycles, so the same bases
@@ -1249,7 +1257,7 @@ The reasons are given below.
   coalescer is empty before its next LLR, and at Qm 2 stream 2 never holds
   a word. Qm changes only by a configuration beat, which the lane takes
   after the release of the slot before, so no send changes.
-* Top 110. The read data register then also loads in the cycle after each
+* Top 108. The read data register then also loads in the cycle after each
   write command, with the old word that the macro returns for the written
   address. The register is used only two cycles after a read command, by
   the combine stage of the entry that issued the read or by the readout's

@@ -94,26 +94,30 @@ module aic_lane_port
     end
   end
 
-  // The beat registers are gated to keep the pipeline hold off every data bit.
+  // The gates open on any new beat, and beat_take reaches the main register
+  // through its data. After the clock tree a gate is clocked well ahead of
+  // its registers, and the hold path from the banks is too long for a gate's
+  // enable. A skid copy taken while the main register is free is never read,
+  // because skid_valid stays low.
   aic_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (reset || (main_free && (skid_valid || accept))),
+    .enable      (reset || skid_valid || accept),
     .test_enable (scan_en),
     .gated_clk   (main_clock)
   );
 
   aic_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (reset || (!main_free && accept)),
+    .enable      (reset || accept),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );
 
   always_ff @(posedge main_clock) begin
-    if (skid_valid) begin
+    if (main_free && skid_valid) begin
       beat_kind <= skid_kind;
       beat_data <= skid_data;
-    end else begin
+    end else if (main_free) begin
       beat_kind <= in_kind;
       beat_data <= in_data;
     end

@@ -2,6 +2,7 @@
 # cts_repair.tcl : bank clocks, port budgets and repair after the tree
 # ============================================================================
 source [file join [file dirname [info script]] lane_report.tcl]
+source [file join [file dirname [info script]] cts_gate_balance.tcl]
 
 # ----------------------------------------------------------------------------
 # Scan order
@@ -9,12 +10,18 @@ source [file join [file dirname [info script]] lane_report.tcl]
 source [file join [file dirname [info script]] cts_scan_order.tcl]
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+balance_gates 5 BUFx2_ASAP7_75t_L
+global_connect
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 # The budgets count from the mean arrival of the built tree, which the SDC
 # finds only once the tree is marked as built.
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(AIC_LANE_SDC)
 

@@ -13,6 +13,11 @@ set core  [$block getCoreArea]
 # Two rows of four along the north and south edges, from the west edge
 # (away from the ports). Each bank is mirrored (MY) so that its pins face
 # east, toward the ports, and the gap east of it holds its combine logic.
+# The gaps are 28 um wide, which spreads the rows over 152 um and leaves
+# the last 40 um for the front end. With 12 um gaps each queue slot's flops
+# and clock tree spread over about 140 x 60 um of the band, and global
+# routing after the tree stayed over capacity there (lane bank pitch run
+# record).
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -27,7 +32,7 @@ if {[llength $banks] != 8} {
 
 set bank_width  [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
-set bank_gap    12.0
+set bank_gap    28.0
 set core_west   [expr {[$core xMin] / double($dbu)}]
 set core_south  [expr {[$core yMin] / double($dbu)}]
 set core_north  [expr {[$core yMax] / double($dbu)}]

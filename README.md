@@ -13,15 +13,15 @@ partition `aic_lane` hardened once and placed four times under the top `aic`.
 
 **Status: not signed off.** The RTL, the reference model and the testbench
 are complete at full size, and every bench run, coverage and the mutants
-pass at both levels (runs/stall_fix.rst, runs/queue_timing.rst). The
-lane's placement meets setup within 5.4 ps at SS on its 192.024 x 172.530
-um outline. The lane has not been routed: its detailed route on an
-earlier RTL did not converge in the band between the bank rows, where the
-queue slot flops spread across the lane with their clock trees. Neither a
-spread placement nor register files beside the banks has yet given a
-global route without overflow (runs/lane_routability.rst). The top is routed with 0
-router violations on the lane's clock-tree views (picture above, on the
-previous die) and has had a full sign-off run, which passes 16 checks and
+pass at both levels (runs/stall_fix.rst, runs/lane_bank_pitch.rst). The
+lane's placement meets setup within 4.4 ps at SS on its 192.024 x 172.530
+um outline, with its banks 28 um apart, and its tree within 6.8 ps. The
+lane has not been routed: its global route after the tree and repair ends
+431 gcells over at a 20% reserve (runs/lane_bank_pitch.rst). The top is
+placed on its new die and routed globally without overflow on stand-in
+lane views (runs/top_new_die.rst). It was routed in detail with 0 router
+violations on the previous die (picture above) and had a full sign-off run
+there, which passes 16 checks and
 lists every miss (runs/top_signoff_trial.rst). See "Open items".
 
 ## Targets and measured results
@@ -34,19 +34,19 @@ figure and the run that gave it.
 | throughput, data phase | 1000 RE per kcycle | 1000 in the workload and aligned runs; no bench run drops `re_tready` in the data phase | bench, `signoff run signoff/aic.toml --only lock,design,bench`, runs/stall_fix.rst |
 | first LLR after start | 9 cycles at most | 8 | same run |
 | bench items | all | 15 of 15 at both levels | same run |
-| coverage, lines and branches | 90% | passes at both levels (3 of 3 items); 99.50% and 99.08% at the top and 99.42% and 99.08% at the lane | `signoff run ... --only lock,design,bench,coverage,mutants`, top survivors run record |
-| mutants | 26 of 30, 14 of 20 | 28 and 18 at the top, 28 and 20 at the lane; top 108 is caught by the check of rule RE3, and every survivor (top 11, 12, 91 and 110, lane 20 and 23) is argued in the block specification, section 16.4 | same run, top survivors run record |
-| setup at SS, placed, lane | within 50 ps at placement | -5.4 ps (TNS -43.3 ps) after the queue control was pipelined | runs/queue_timing.rst |
+| coverage, lines and branches | 90% | passes at both levels (3 of 3 items); 99.50% and 99.08% at the top and 99.42% and 99.09% at the lane | `signoff run ... --only lock,design,bench,coverage,mutants`, runs/lane_bank_pitch.rst |
+| mutants | 26 of 30, 14 of 20 | 28 and 18 at the top, 28 and 20 at the lane, with the lane port's gates of the lane bank pitch run record; the spine input's filler mutant is caught by the check of rule RE3, and every survivor (top 12, 13, 91 and 108, lane 20 and 23) is argued in the block specification, section 16.4 | same run, runs/lane_bank_pitch.rst, runs/top_survivors.rst |
+| setup at SS, placed, lane | within 50 ps at placement | -4.4 ps with the banks 28 um apart and the lane port's gates | runs/lane_bank_pitch.rst |
 | setup at SS, placed, top | within 50 ps at placement | -4.0 ps (TNS -13.7 ps) | runs/legal_setup_repair.rst |
-| setup and hold, lane, after the tree | 0 ps | setup -1.4 ps, hold +17.9 ps (SS) and +9.7 ps (FF), 3,124 hold buffers | runs/lane_tree_holds_scan_order.rst, commit a5a5b72 |
-| setup and hold, lane, global route | 0 ps | setup -38.8 ps (SS), hold -18.7 ps (FF), overflow 0 | runs/lane_clock_layers.rst, commit 8922d47 |
-| SRAM clock lead | 40 to 50 ps | lane banks 45.7 to 71.3 ps at FF after global route; hold SRAMs 42.8 to 48.2 ps at FF at the top's tree step | runs/lane_clock_layers.rst, runs/top_htree.rst |
+| setup and hold, lane, after the tree | 0 ps | setup -6.8 ps (TNS -6.9 ps), hold +10.7 ps (SS) and +9.4 ps (FF), 3,855 hold buffers, with early gated branches delayed | runs/lane_bank_pitch.rst |
+| setup and hold, lane, global route | 0 ps | 431 gcells over at the 20% reserve before repair, none more than two tracks; timing after its repair not read | runs/lane_bank_pitch.rst |
+| SRAM clock lead | 40 to 50 ps | lane banks 41.4 to 47.3 ps at FF after the tree; hold SRAMs 46.7 to 59.1 ps at FF at the top's global route on stand-in lane views | runs/lane_bank_pitch.rst, runs/top_new_die.rst |
 | setup and hold, flat, extracted, SS and FF | 0 ps | not run (no routed level) | |
-| insertion delay | 595 ps | 623.3 ps at SS to the latest lane flop after the top's detailed route on the lane's clock-tree views (top 255.1 ps, lane view 368.2 ps); the lane's own tree reaches 316.5 to 387.5 ps at SS on the spread placement (missed) | runs/top_htree.rst, runs/lane_routability.rst |
-| tap spread | 15 ps | 2.8 ps at SS, 3.5 ps at FF after the top's detailed route, on the lane's clock-tree views | runs/top_htree.rst |
-| skew over both levels | 100 ps | not judged on a routed top; the lane alone spreads its flops over 184.8 ps at SS after global route, and the spine's leaves span 240 ps at SS | runs/lane_clock_layers.rst, runs/top_htree.rst |
-| setup and hold, top | 0 ps | setup -155.5 ps (TNS -6.9 ns), hold -110.8 ps at SS after detailed route on the lane's clock-tree views; 469 setup and 15 hold endpoints miss in the sign-off run | runs/top_htree.rst, runs/top_signoff_trial.rst |
-| hold buffers, SLVT share | 10% of area, 28% of cells | not judged on a routed level; the lane took 3,124 hold buffers after its tree and 192 more at global route | runs/lane_tree_holds_scan_order.rst, runs/lane_clock_layers.rst |
+| insertion delay | 595 ps | 676.9 ps at SS at the top's global route on stand-in lane views (top 283.3 ps, view 393.6 ps); the lane's own tree reaches 340.9 to 399.0 ps at SS (missed) | runs/top_new_die.rst, runs/lane_bank_pitch.rst |
+| tap spread | 15 ps | 1.7 ps at SS, 2.3 ps at FF at the top's global route on stand-in lane views | runs/top_new_die.rst |
+| skew over both levels | 100 ps | not judged on routed levels; the lane alone spreads its flops over 58.1 ps at SS after its tree | runs/lane_bank_pitch.rst |
+| setup and hold, top | 0 ps | setup -17.3 ps (TNS -98 ps) at SS and hold +19.9 ps at FF at global route on the new die with stand-in lane views; the last detailed route and sign-off run were on the old die (setup -155.5 ps) | runs/top_new_die.rst, runs/top_signoff_trial.rst |
+| hold buffers, SLVT share | 10% of area, 28% of cells | not judged on a routed level; the lane took 3,855 hold buffers after its tree, and the top's hold buffers are 6.1% of its cell area at its tree step | runs/lane_bank_pitch.rst, runs/top_new_die.rst |
 | channel width | 12 um | 11.88 um between the lane rows (placed top) | scripts/checks/channels.py |
 | starting utilization, lane | 54% | 54.0% planned on the 192.024 x 172.530 um outline (56.8% on the previous outline) | doc/specification.rst section 14.2, runs/queue_timing.rst |
 | die outline, top | about 1.2:1 | 439.128 x 366.930 um, 1.20:1 | flow/aic/config.mk |
@@ -111,8 +111,10 @@ content of its inputs changes.
 ## RTL freeze
 
 The RTL is not frozen. The lane's late clock-gate enables became data-path
-holds at commit b8993db, and the bank queues gained send registers for the
-stall run (runs/stall_fix.rst), so coverage does not join CI yet.
+holds at commit b8993db, the bank queues gained send registers for the
+stall run (runs/stall_fix.rst), and the lane port's gates lost the hold
+path after the tree (runs/lane_bank_pitch.rst), so coverage does not join
+CI yet.
 
 ## Open items
 
@@ -125,29 +127,27 @@ colon. The main open items are these.
   there is fetched, still holds `re_tready` low for a few cycles in the data
   phase (block specification, section 10.3). There, 17 different words
   reach one bank within three cycles. No bench run holds such a slot.
-- The lane has not been routed. On the earlier RTL its detailed route
-  stopped at 27,441 violations after six passes (runs/lane_clock_layers.rst).
-  Spreading the cells (padding, density 0.58, now in the flow) kept timing
-  but left global route 3,291 gcells over at a 20% reserve. Register files
-  of the slot flops beside their banks shrank the slot clock trees but left
-  18,689 gcells over after five iterations, over the register files, and
-  were taken out of the flow (runs/lane_routability.rst). Detailed route,
-  ECO, GDS, hand-off views and the lane's full sign-off run are still to be
-  made.
-- Insertion is 623 ps at SS against 595 ps. The top's part cannot go below
-  about 255 ps over the 504 um path from the southwest `clk` pin to the far
-  lane pin with these buffers, so the lane's own tree must shrink.
-- The top's trial sign-off (runs/top_signoff_trial.rst) misses setup by
-  120 ps and hold by 77 ps on the link's port paths, port skew by 21 ps at
-  the stream input registers, slew on 94 data pins and 247 gated clock pins
-  of the cancellers, and port buffers on `scan_out[19:16]`. A trial that
-  moves the link's port logic to the east ring and gives the ring its own
-  clock branch improved the tree step but overflowed global route, and is
-  not in the flow. Flat timing, the hold-buffer and SLVT shares, IR drop
-  and scan shift on routed databases have not run.
+- The lane has not been routed. With the banks 28 um apart its slots stay
+  near their banks, and a probe's global route after the stock tree had no
+  overflow at the 20% reserve; the flow's run, with 3,855 hold buffers and
+  repair, ended 431 gcells over, mostly single nets across banks 5 and 6
+  from combine registers placed behind their bank (runs/lane_bank_pitch.rst).
+  A floorplan with the banks in pairs facing shared gaps is on trial.
+  Detailed route, ECO, GDS, hand-off views and the lane's full sign-off run
+  are still to be made.
+- Insertion is 676.9 ps at SS against 595 ps at the top's global route on
+  stand-in lane views. The top's part is 283.3 ps over the path from the
+  southwest `clk` pin to the far lane pin, so the lane's own tree (340.9 to
+  399.0 ps at SS) must shrink as well.
+- The top on the new die (runs/top_new_die.rst), on stand-in lane views,
+  misses setup by 17.3 ps on two logic paths at global route, and 218 clock
+  pins exceed the 60 ps clock slew at TT (sinks strung along the lanes'
+  port edges and the east ring). The link port paths now have margin (+104
+  ps setup, +26.9 ps hold). It has not been routed in detail or signed off
+  on this die. Flat timing, the hold-buffer and SLVT shares, IR drop and
+  scan shift on routed databases have not run.
 - The lane maps to 68,059 cells against the planned 48,000, within the size
-  check's 1.5 times. Its outline grew to 192.024 x 172.530 um to keep 54%,
-  and the top's die to 439.128 x 366.930 um; the top has not been placed
-  on that die, and its supply bump list is still that of the previous die.
+  check's 1.5 times. Its outline is 192.024 x 172.530 um to keep 54%, and
+  the top's die 439.128 x 366.930 um.
 - The per-stream queue that replaced the plan's crossbar queue, and its send
   registers, have had no design review of their own.
