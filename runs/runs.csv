@@ -32,7 +32,7 @@ place_lane_queue_timing,,aic_lane,detailed placement,-0.0054,-0.0433,,,,17934,74
 cts_lane_spread,57ecd65,aic_lane,clock tree (spread placement),-0.0002,-0.0002,0.0097,,,,,lane_routability.rst
 grt_lane_spread,57ecd65,aic_lane,global route (spread placement; stopped in repair),,,,3291,,,,lane_routability.rst
 grt_lane_regfile,cd3b085,aic_lane,global route (register files; stopped at iteration 5),,,,18689,,,,lane_routability.rst
-place_lane_gap28,pending,aic_lane,placement (28 um bank gaps),-0.0044,,,,,,,lane_bank_pitch.rst
-cts_lane_gap28,pending,aic_lane,clock tree (28 um bank gaps),-0.0068,-0.0069,0.0094,,,,,lane_bank_pitch.rst
-grt_lane_gap28,pending,aic_lane,global route before repair (28 um bank gaps),,,,431,,,,lane_bank_pitch.rst
+place_lane_gap28,e041ccf,aic_lane,placement (28 um bank gaps),-0.0044,,,,,,,lane_bank_pitch.rst
+cts_lane_gap28,e041ccf,aic_lane,clock tree (28 um bank gaps),-0.0068,-0.0069,0.0094,,,,,lane_bank_pitch.rst
+grt_lane_gap28,e041ccf,aic_lane,global route before repair (28 um bank gaps),,,,431,,,,lane_bank_pitch.rst
 grt_top_newdie,3f721f1,aic,global route (new die; stand-in lane views),-0.0173,-0.098,0.0199,0,,,,top_new_die.rst
