@@ -881,13 +881,17 @@ outline is 192.024 x 172.530 um with a core of 189.864 x 170.370 um (32,347
 um\ :sup:`2`, 631 rows), which gives 54.0%. The outline is a multiple of
 the 0.216 um grid across and of the 0.27 um row height up.
 
-The banks of each row stand 44.72 um apart, with a gap of 28 um east of
-each bank, so the rows reach x = 152 um and leave 40 um at the port edge
-for the port registers and the front end. Each bank's queue slots then
-stay within about 50 x 80 um of their bank. With 12 um gaps the rows ended
-at x = 104 um, every slot's flops and clock tree spread over about
-140 x 60 um of the band, and global routing after the tree stayed over
-capacity there (lane bank pitch run record).
+The banks of each row stand in two pairs. In a pair the first bank is
+mirrored (MY) and the second is not (R0), so their pins face a shared gap of
+40.5 um that holds the combine logic of both, and the backs of the two
+pairs stand 3 um apart. The rows reach x = 152 um and leave 40 um at the
+port edge for the port registers and the front end. Each bank's queue slots
+then stay near their bank. With 12 um gaps and every bank facing east the
+rows ended at x = 104 um, and every slot's flops and clock tree spread over
+about 140 x 60 um of the band. With 28 um gaps facing east, each gap was
+closed by the back of the next bank, whose combine registers were placed
+there, and nets across that bank overflowed global route (lane bank pitch
+run record).
 
 14.3 Top outline
 ----------------

@@ -120,16 +120,47 @@ through the macro, which has no horizontal track below M5.
 With every bank's pins facing east, each gap is closed on one side by the
 back of the next bank, and cells of that bank can sit there. A floorplan
 with the banks in pairs, their pins facing a shared gap of 40.5 um and
-their backs 3 um apart, was started as a trial.
+their backs 3 um apart, was tried next.
+
+Paired banks
+============
+
+The trial floorplan puts each row's banks in two pairs, MY then R0, whose
+pins face a shared gap of 40.5 um, with the pairs' backs 3 um apart. It ran
+from the same synthesis through global route with the same flow on four
+threads (variant ``exp_pair`` of the build):
+
+.. code-block:: text
+
+   placement       worst slack max -3.4 ps (SS)
+   after repair    slow: setup WNS -24.6 ps, TNS -92.8 ps, hold WNS 19.6 ps, TNS 0.0 ps
+                   fast: setup WNS 261.3 ps, TNS 0.0 ps, hold WNS 5.9 ps, TNS 0.0 ps
+                   Insertion to flops at slow: min 325.3, mean 351.3, max 379.9 ps, spread 54.6 ps
+                   Insertion to banks at fast: min 158.3, mean 160.3, max 162.1 ps
+   [INFO RSZ-0032] Inserted 2525 hold buffers.
+
+   global route    iteration 5: 936 gcells over, 10: 43, 15: 16
+   M2              680839        354212           52.03%             0 /  0 /  0
+   M3              968611        506769           52.32%             0 /  0 /  0
+   M4              732833        288944           39.43%             0 /  0 /  0
+   M5              700825        128468           18.33%             0 /  0 /  0
+   Total          3083108       1278393           41.46%             0 /  0 /  0
+
+Global route ends without overflow at the 20% reserve. The tree is 14 ps
+shorter on the mean and needed 1,330 fewer hold buffers, and setup after
+the tree misses by 24.6 ps (TNS -92.8 ps), against -6.8 ps for the 28 um
+gaps. The paired floorplan is now the flow's (lane_floorplan.tcl), and the
+floorplan check expects the MY and R0 pattern; it fails on the 28 um
+placement with all banks MY.
 
 Not run
 =======
 
 Detailed route, ECO, GDS, the lane's views and its sign-off run were not
-made when this record was written. Global route's repair after routing
-(921 buffers for slew and capacitance, then setup) was still running. The
-paired-bank trial had reached its tree's repair (setup -33.6 ps during
-repair).
+made when this record was written. The flow's run with 28 um gaps was
+stopped in the repair after global route (921 buffers for slew and
+capacitance), once the paired trial had routed globally without overflow.
+The paired trial's repair after global route was still running.
 
 Mutants
 =======

@@ -20,7 +20,7 @@ LANE = {
     "supply_pin_layer": {"M5"},
     "bank_master": "fakeram_256x64",
     "banks": 8,
-    "bank_orient": "MY",
+    "bank_orients": ("MY", "R0"),
     "bank_keepout_um": 1.0,
     "bank_flush_um": 0.5,
     "port_logic_um": 40.0,
@@ -273,12 +273,21 @@ def check_lane(report, placed, floorplan, settings):
     # Banks
     banks = check_macros_legal(report, placed, {targets["bank_master"]})
     report.check("bank count", len(banks) == targets["banks"], f"{len(banks)}")
-    wrong = [bank.getName() for bank in banks if bank.getOrient() != targets["bank_orient"]]
-    report.check("bank orientation", not wrong, f"{len(wrong)} not {targets['bank_orient']} (pins face the ports)")
     flush = int(targets["bank_flush_um"] * placed.getDbUnitsPerMicron())
-    north = sum(1 for bank in banks if core.yMax() - bank.getBBox().yMax() <= flush)
-    south = sum(1 for bank in banks if bank.getBBox().yMin() - core.yMin() <= flush)
+    north_row = [bank for bank in banks if core.yMax() - bank.getBBox().yMax() <= flush]
+    south_row = [bank for bank in banks if bank.getBBox().yMin() - core.yMin() <= flush]
+    north, south = len(north_row), len(south_row)
     report.check("bank rows", north == south == targets["banks"] // 2, f"{north} on the north edge, {south} on the south edge")
+
+    # Along each row the banks alternate MY and R0, so each pair's pins face
+    # the gap between them.
+    wrong = []
+    for row in (north_row, south_row):
+        for index, bank in enumerate(sorted(row, key=lambda bank: bank.getBBox().xMin())):
+            if bank.getOrient() != targets["bank_orients"][index % 2]:
+                wrong.append(bank.getName())
+    report.check("bank orientation", not wrong and len(banks) == targets["banks"],
+                 f"{len(wrong)} out of the pattern {'/'.join(targets['bank_orients'])} (pins face the pair's gap)")
     port_side = [bank.getName() for bank in banks
                  if microns(placed, die.xMax() - bank.getBBox().xMax()) < targets["port_logic_um"]]
     report.check("banks away from ports", not port_side,

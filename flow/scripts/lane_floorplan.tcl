@@ -11,12 +11,13 @@ set core  [$block getCoreArea]
 # Banks
 # ----------------------------------------------------------------------------
 # Two rows of four along the north and south edges, from the west edge
-# (away from the ports). Each bank is mirrored (MY) so that its pins face
-# east, toward the ports, and the gap east of it holds its combine logic.
-# The gaps are 28 um wide, which spreads the rows over 152 um and leaves
-# the last 40 um for the front end. With 12 um gaps each queue slot's flops
-# and clock tree spread over about 140 x 60 um of the band, and global
-# routing after the tree stayed over capacity there (lane bank pitch run
+# (away from the ports), in pairs. The first bank of a pair is mirrored (MY)
+# and the second is not (R0), so their pins face a shared gap of 40.5 um
+# that holds both banks' combine logic, and their backs stand 3 um from the
+# next pair. The rows end at x = 152 um and leave 40 um for the front end.
+# With every bank's pins facing east, each gap was closed by the back of the
+# next bank, whose combine registers were then placed there, and nets
+# routed across that bank overflowed global route (lane bank pitch run
 # record).
 set banks {}
 foreach inst [$block getInsts] {
@@ -32,7 +33,8 @@ if {[llength $banks] != 8} {
 
 set bank_width  [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
-set bank_gap    28.0
+set pair_gap    40.5
+set back_gap    3.0
 set core_west   [expr {[$core xMin] / double($dbu)}]
 set core_south  [expr {[$core yMin] / double($dbu)}]
 set core_north  [expr {[$core yMax] / double($dbu)}]
@@ -42,17 +44,22 @@ set north_rows  [expr {floor(($core_north - $core_south - $bank_height) / $row_h
 
 foreach inst $banks index {0 1 2 3 4 5 6 7} {
   set column [expr {$index % 4}]
-  set x [expr {$core_west + $column * ($bank_width + $bank_gap)}]
+  set x [expr {$core_west + ($column / 2) * (2 * $bank_width + $pair_gap + $back_gap)}]
+  set orient MY
+  if {$column % 2} {
+    set x [expr {$x + $bank_width + $pair_gap}]
+    set orient R0
+  }
   if {$index < 4} {
     set y [expr {$core_south + $north_rows * $row_height}]
   } else {
     set y $core_south
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 
   # place_macro puts the pins on track, which can lift a bank past the core.
   if {[[$inst getBBox] yMax] > [$core yMax]} {
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$y - $row_height}]] -orientation MY
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$y - $row_height}]] -orientation $orient
   }
   $inst setPlacementStatus FIRM
 }
@@ -65,6 +72,11 @@ foreach inst $banks index {0 1 2 3 4 5 6 7} {
 set pin_clearance 1.5
 foreach inst $banks {
   set box [$inst getBBox]
-  odb::dbBlockage_create $block [$box xMax] [$box yMin] \
-    [expr {[$box xMax] + round($pin_clearance * $dbu)}] [$box yMax]
+  if {[$inst getOrient] eq "MY"} {
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] \
+      [expr {[$box xMax] + round($pin_clearance * $dbu)}] [$box yMax]
+  } else {
+    odb::dbBlockage_create $block [expr {[$box xMin] - round($pin_clearance * $dbu)}] [$box yMin] \
+      [$box xMin] [$box yMax]
+  }
 }

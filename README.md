@@ -14,10 +14,11 @@ partition `aic_lane` hardened once and placed four times under the top `aic`.
 **Status: not signed off.** The RTL, the reference model and the testbench
 are complete at full size, and every bench run, coverage and the mutants
 pass at both levels (runs/stall_fix.rst, runs/lane_bank_pitch.rst). The
-lane's placement meets setup within 4.4 ps at SS on its 192.024 x 172.530
-um outline, with its banks 28 um apart, and its tree within 6.8 ps. The
-lane has not been routed: its global route after the tree and repair ends
-431 gcells over at a 20% reserve (runs/lane_bank_pitch.rst). The top is
+lane's placement meets setup within 3.4 ps at SS on its 192.024 x 172.530
+um outline, with its banks in pairs facing shared gaps, and its global
+route after the tree has no overflow at a 20% reserve; setup after the
+tree misses by 24.6 ps (runs/lane_bank_pitch.rst). The lane has not been
+routed in detail. The top is
 placed on its new die and routed globally without overflow on stand-in
 lane views (runs/top_new_die.rst). It was routed in detail with 0 router
 violations on the previous die (picture above) and had a full sign-off run
@@ -36,17 +37,17 @@ figure and the run that gave it.
 | bench items | all | 15 of 15 at both levels | same run |
 | coverage, lines and branches | 90% | passes at both levels (3 of 3 items); 99.50% and 99.08% at the top and 99.42% and 99.09% at the lane | `signoff run ... --only lock,design,bench,coverage,mutants`, runs/lane_bank_pitch.rst |
 | mutants | 26 of 30, 14 of 20 | 28 and 18 at the top, 28 and 20 at the lane, with the lane port's gates of the lane bank pitch run record; the spine input's filler mutant is caught by the check of rule RE3, and every survivor (top 12, 13, 91 and 108, lane 20 and 23) is argued in the block specification, section 16.4 | same run, runs/lane_bank_pitch.rst, runs/top_survivors.rst |
-| setup at SS, placed, lane | within 50 ps at placement | -4.4 ps with the banks 28 um apart and the lane port's gates | runs/lane_bank_pitch.rst |
+| setup at SS, placed, lane | within 50 ps at placement | -3.4 ps with the banks in pairs facing shared gaps (-4.4 ps with 28 um gaps facing east) | runs/lane_bank_pitch.rst |
 | setup at SS, placed, top | within 50 ps at placement | -4.0 ps (TNS -13.7 ps) | runs/legal_setup_repair.rst |
-| setup and hold, lane, after the tree | 0 ps | setup -6.8 ps (TNS -6.9 ps), hold +10.7 ps (SS) and +9.4 ps (FF), 3,855 hold buffers, with early gated branches delayed | runs/lane_bank_pitch.rst |
-| setup and hold, lane, global route | 0 ps | 431 gcells over at the 20% reserve before repair, none more than two tracks; timing after its repair not read | runs/lane_bank_pitch.rst |
-| SRAM clock lead | 40 to 50 ps | lane banks 41.4 to 47.3 ps at FF after the tree; hold SRAMs 46.7 to 59.1 ps at FF at the top's global route on stand-in lane views | runs/lane_bank_pitch.rst, runs/top_new_die.rst |
+| setup and hold, lane, after the tree | 0 ps | setup -24.6 ps (TNS -92.8 ps), hold +19.6 ps (SS) and +5.9 ps (FF), 2,525 hold buffers, banks in pairs | runs/lane_bank_pitch.rst |
+| setup and hold, lane, global route | 0 ps | overflow 0 at the 20% reserve with the banks in pairs; timing after its repair not yet read | runs/lane_bank_pitch.rst |
+| SRAM clock lead | 40 to 50 ps | lane banks 41.1 to 49.5 ps at FF after the tree; hold SRAMs 46.7 to 59.1 ps at FF at the top's global route on stand-in lane views | runs/lane_bank_pitch.rst, runs/top_new_die.rst |
 | setup and hold, flat, extracted, SS and FF | 0 ps | not run (no routed level) | |
-| insertion delay | 595 ps | 676.9 ps at SS at the top's global route on stand-in lane views (top 283.3 ps, view 393.6 ps); the lane's own tree reaches 340.9 to 399.0 ps at SS (missed) | runs/top_new_die.rst, runs/lane_bank_pitch.rst |
+| insertion delay | 595 ps | 676.9 ps at SS at the top's global route on stand-in lane views (top 283.3 ps, view 393.6 ps); the lane's own tree reaches 325.3 to 379.9 ps at SS (missed) | runs/top_new_die.rst, runs/lane_bank_pitch.rst |
 | tap spread | 15 ps | 1.7 ps at SS, 2.3 ps at FF at the top's global route on stand-in lane views | runs/top_new_die.rst |
-| skew over both levels | 100 ps | not judged on routed levels; the lane alone spreads its flops over 58.1 ps at SS after its tree | runs/lane_bank_pitch.rst |
+| skew over both levels | 100 ps | not judged on routed levels; the lane alone spreads its flops over 54.6 ps at SS after its tree | runs/lane_bank_pitch.rst |
 | setup and hold, top | 0 ps | setup -17.3 ps (TNS -98 ps) at SS and hold +19.9 ps at FF at global route on the new die with stand-in lane views; the last detailed route and sign-off run were on the old die (setup -155.5 ps) | runs/top_new_die.rst, runs/top_signoff_trial.rst |
-| hold buffers, SLVT share | 10% of area, 28% of cells | not judged on a routed level; the lane took 3,855 hold buffers after its tree, and the top's hold buffers are 6.1% of its cell area at its tree step | runs/lane_bank_pitch.rst, runs/top_new_die.rst |
+| hold buffers, SLVT share | 10% of area, 28% of cells | not judged on a routed level; the lane took 2,525 hold buffers after its tree, and the top's hold buffers are 6.1% of its cell area at its tree step | runs/lane_bank_pitch.rst, runs/top_new_die.rst |
 | channel width | 12 um | 11.88 um between the lane rows (placed top) | scripts/checks/channels.py |
 | starting utilization, lane | 54% | 54.0% planned on the 192.024 x 172.530 um outline (56.8% on the previous outline) | doc/specification.rst section 14.2, runs/queue_timing.rst |
 | die outline, top | about 1.2:1 | 439.128 x 366.930 um, 1.20:1 | flow/aic/config.mk |
@@ -127,18 +128,17 @@ colon. The main open items are these.
   there is fetched, still holds `re_tready` low for a few cycles in the data
   phase (block specification, section 10.3). There, 17 different words
   reach one bank within three cycles. No bench run holds such a slot.
-- The lane has not been routed. With the banks 28 um apart its slots stay
-  near their banks, and a probe's global route after the stock tree had no
-  overflow at the 20% reserve; the flow's run, with 3,855 hold buffers and
-  repair, ended 431 gcells over, mostly single nets across banks 5 and 6
-  from combine registers placed behind their bank (runs/lane_bank_pitch.rst).
-  A floorplan with the banks in pairs facing shared gaps is on trial.
-  Detailed route, ECO, GDS, hand-off views and the lane's full sign-off run
-  are still to be made.
+- The lane has not been routed in detail. With the banks in pairs facing
+  shared gaps its slots stay near their banks and its global route after
+  the tree and repair has no overflow at the 20% reserve; setup after the
+  tree misses by 24.6 ps (runs/lane_bank_pitch.rst). Those results come
+  from a trial run of the same scripts on four threads; the flow's own run
+  of the committed floorplan, detailed route, ECO, GDS, hand-off views and
+  the lane's full sign-off run are still to be made.
 - Insertion is 676.9 ps at SS against 595 ps at the top's global route on
   stand-in lane views. The top's part is 283.3 ps over the path from the
-  southwest `clk` pin to the far lane pin, so the lane's own tree (340.9 to
-  399.0 ps at SS) must shrink as well.
+  southwest `clk` pin to the far lane pin, so the lane's own tree (325.3 to
+  379.9 ps at SS) must shrink as well.
 - The top on the new die (runs/top_new_die.rst), on stand-in lane views,
   misses setup by 17.3 ps on two logic paths at global route, and 218 clock
   pins exceed the 60 ps clock slew at TT (sinks strung along the lanes'
