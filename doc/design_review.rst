@@ -238,7 +238,130 @@ following table.
      - Bench run ``ack_subset``, slots at the largest residual and at the
        64-RE case (run, passed).
 
-2. Status of the covers
+2. Queue and send registers
+===========================
+
+The lane's bank queue with slots owned by each stream, its order queue of
+arrival masks, the send registers and the registered issue decision were
+reviewed at commit c5c95f3, from ``aic_lane_queue``, ``aic_lane_bank``,
+``aic_lane_coalescer`` and the send and hold logic of ``aic_lane``, against
+the block specification, sections 7.4 to 7.6 and 10. The findings are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - medium
+     - Qm 8 on every layer, N_RE 1,024, Ncb' 8,329, k0' 1,088, fillers from
+       8,328 for 63 positions, REs 7 to 70 reserved. Seventeen different
+       words reach bank 0 at REs 71 to 73, three of them from stream 7.
+       Stream 7 sends a fourth word to bank 0 at RE 81 while the third still
+       waits in its send register, and a word to bank 1 at RE 89 while the
+       fourth waits. Each lane holds for 5 and then 8 cycles, and
+       ``re_tready`` is 0 at 15 edges of the data phase. Rules RE1 and IN2 of
+       the interface are stated for every legal configuration and fail. The
+       LLRs and residual powers are correct.
+     - Open. The block specification gives the case as open (section 10.3),
+       but the interface does not. Either a stream gets room for a third
+       word in one bank, or rules RE1 and IN2 name the exception.
+     - No bench run. A scratch bench run of two such slots (run, 30 RE1
+       errors and no other error).
+   * - Q2
+     - low
+     - Qm 8 on every layer, Ncb' 9, k0' 8, FILLER_START 1, FILLER_LEN 63,
+       N_RE 18, no reserved RE. Position 0 lies in word 0 and positions 64 to
+       71 in word 8, both in bank 0. Every stream sends words 8, 0, 8 and 0
+       to bank 0 at REs 1, 2, 10 and 11, 32 entries in 11 cycles. At RE 11
+       the send register of stream 7 still waits, so each lane holds for one
+       cycle and ``in_ready`` is 0 at one edge with a data RE offered,
+       against rule IN2. The spine's beat queue takes up that cycle, and
+       ``re_tready`` stays 1.
+     - Open, with Q1. Short slots whose positions fall in one or two banks
+       are a kind of burst that section 10.3 of the block specification
+       does not bound.
+     - No bench run (finding Q3). A scratch bench run with a monitor at each
+       lane's input port (run, one data RE refused in each lane, bench
+       passed).
+   * - Q3
+     - low
+     - The testbench judges the block's pins only, and the lane is tested
+       where it stands. Rules IN1 to IN4 of the interface are therefore
+       checked nowhere, and a lane hold that the beat queue takes up, as in
+       Q2, passes every run.
+     - Open. A monitor of ``in_valid``, ``in_kind`` and ``in_ready`` at each
+       lane can check rule IN2 in every run.
+     - None.
+   * - Q4
+     - medium
+     - Three queue paths fail setup at SS on the clock-tree database of the
+       paired-bank trial (lane bank pitch run record). ``send_leaves[7]``
+       misses by 10.1 ps, from stream 7's send register through a bank's
+       forecast of slot room and the OR over the eight banks (25 cells).
+       ``head_address`` of bank 5 misses by 9.6 ps, from the order queue's
+       read pointer through the lowest-stream select. The gathered word of
+       stream 6 misses by 5.1 ps, from the byte index of stream 3 through its
+       send, the refusal of earlier streams in a bank, the accept of stream 6
+       (an OR over the eight banks) and its update. The lane's hold meets,
+       with 51.6 ps to ``stage_valid`` and 72.0 ps to the port's clock gate.
+     - Open. The flow's repair on this database ends at -24.6 ps, worst in
+       the demapper, and these paths have not been timed after routing.
+     - OpenROAD timing of that database with the SS libraries and
+       placement parasitics, without derating (run, worst path -31.1 ps in
+       the demapper). Timing after routing (planned).
+   * - Q5
+     - low
+     - No bench run fills a bank's order queue. At most 8 of its 16 masks
+       are queued in the twelve runs, and 9 in 228 scratch slots with
+       crowded stream bases, gaps, filler jumps and wraps. A fault in
+       ``order_full`` or in ``arrival_count`` at 16 passes the bench.
+     - Open. No legal slot that fills the order queue was found, so the
+       refusal stays as a guard with the Murphi model as its cover.
+     - The Murphi bank model, with an order queue of 3 and its cover of a
+       full order queue (run, passed).
+   * - Q6
+     - low
+     - ``send_leaves`` and ``head_address`` are registered forecasts of
+       ``written`` and of the head slot's address (block specification,
+       section 10.2). A forecast that misses lets a stream send while its
+       send register still waits, so a word is lost, or makes the head issue
+       with another word's address. The Murphi model uses the rules without
+       forecasts, and no check in the repository compares them.
+     - Open. ``leaving`` is built from the next state of every input of
+       ``written`` (slot claims, the issued and macro-read stages, write
+       turns, and the send register's valid flag and bank), so the two are
+       equal after reset. The two comparisons can become bench assertions.
+     - A scratch monitor in every cycle of the twelve bench runs and the
+       scratch slots (run, no mismatch, and seen to fire when ``leaving``
+       stands in for ``send_leaves``).
+
+No case was found in which the order of accumulation differs from section
+7.4 of the block specification, a word is lost or applied twice, a slot is
+freed while its entry is still needed, or the queue deadlocks. A refused
+stream also refuses every later stream of its bank in that cycle, and a held
+stage 4 sends nothing new, so each bank keeps the order of sending. The head
+waits only for a slot that holds an earlier word of its own stream in the
+same bank. That word is ahead of it in the order and has issued, and its
+slot is freed two cycles after the issue, so every wait ends. Resets at REs
+90 and 98 of the slot of Q1, after the lanes had started to hold, were each
+followed by a full slot, and no error other than those of Q1 was reported.
+
+The scratch runs used a copy of the testbench with a larger error limit and
+the monitors above, built with Verilator and a behavioural clock gate on the
+RTL at commit c5c95f3. All twelve bench runs passed in that build. Neither
+the copy nor its vectors, which were generated with the reference model, are
+in the repository. The Murphi models were run on one thread by the script
+that ``make model`` calls, and both passed, the bank model with 342,347
+states in 84 s. The sign-off command's bench, coverage and mutant checks were
+not run for this review.
+
+3. Status of the covers
 =======================
 
 All twelve bench runs pass on the RTL at ``QUEUE_DEPTH`` 16 in
@@ -262,4 +385,4 @@ The queue structure of finding R5 changed after the review, from a queue in
 which any stream can write any slot to one in which each stream owns its
 slots, and the depth rose to 16. The send registers of finding R16 were
 added later. Both changes are covered by the bench runs above and the bank
-model, and neither has had a review of its own.
+model, and section 2 reviews them.

@@ -125,9 +125,13 @@ colon. The main open items are these.
 
 - A legal Qm 8 slot in which a stream sends three words to one bank within
   three REs of a reserved gap, and then another word before its first one
-  there is fetched, still holds `re_tready` low for a few cycles in the data
-  phase (block specification, section 10.3). There, 17 different words
-  reach one bank within three cycles. No bench run holds such a slot.
+  there is fetched, still holds `re_tready` low in the data phase (block
+  specification, section 10.3). The queue review (design review, section 2,
+  Q1) shows such a slot in a scratch simulation, with `re_tready` low at 15
+  edges, and a short slot (Q2) in which each lane drops `in_ready` for one
+  cycle with a data RE offered, which the spine's beat queue hides from the
+  block's ports. No bench run holds either slot, and the bench checks no
+  rule at the lane's own ports (Q3).
 - The lane has not been routed in detail. With the banks in pairs facing
   shared gaps its slots stay near their banks and its global route after
   the tree and repair has no overflow at the 20% reserve; setup after the
@@ -149,5 +153,7 @@ colon. The main open items are these.
 - The lane maps to 68,059 cells against the planned 48,000, within the size
   check's 1.5 times. Its outline is 192.024 x 172.530 um to keep 54%, and
   the top's die 439.128 x 366.930 um.
-- The per-stream queue that replaced the plan's crossbar queue, and its send
-  registers, have had no design review of their own.
+- The per-stream queue and its send registers were read against the
+  specification (design review, section 2): six findings, Q1 to Q6, of
+  which Q1 and Q2 above need an RTL or interface change and Q4 (three queue
+  paths 5 to 10 ps short after the tree) is to be read again after routing.
