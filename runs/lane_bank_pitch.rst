@@ -146,6 +146,20 @@ threads (variant ``exp_pair`` of the build):
    M5              700825        128468           18.33%             0 /  0 /  0
    Total          3083108       1278393           41.46%             0 /  0 /  0
 
+After global route, repair on the router's parasitics took 37 minutes,
+added 104 buffers and 1,226 hold buffers, and ended as follows:
+
+.. code-block:: text
+
+   [INFO FLW-0924] slow: setup WNS -58.7 ps, TNS -7948.8 ps, hold WNS 21.0 ps, TNS 0.0 ps
+   [INFO FLW-0924] fast: setup WNS 123.2 ps, TNS 0.0 ps, hold WNS 9.4 ps, TNS 0.0 ps
+   [INFO FLW-0925] Insertion to flops at slow: min 345.5, mean 376.7, max 450.2 ps, spread 104.7 ps, 18347 pins
+
+The worst paths end at the readout's output register, behind the pair
+select ``stage_pair``, which drives a chain of four buffers of fanout 29
+to 53 (+71.6 ps on placement parasitics, -65 ps on the router's). The
+router's clock wires also widen the flop spread from 54.6 to 104.7 ps.
+
 Global route ends without overflow at the 20% reserve. The tree is 14 ps
 shorter on the mean and needed 1,330 fewer hold buffers, and setup after
 the tree misses by 24.6 ps (TNS -92.8 ps), against -6.8 ps for the 28 um
@@ -160,7 +174,7 @@ Detailed route, ECO, GDS, the lane's views and its sign-off run were not
 made when this record was written. The flow's run with 28 um gaps was
 stopped in the repair after global route (921 buffers for slew and
 capacitance), once the paired trial had routed globally without overflow.
-The paired trial's repair after global route was still running.
+The paired trial's detailed route was started on its global route.
 
 Mutants
 =======

@@ -39,3 +39,4 @@ grt_top_newdie,3f721f1,aic,global route (new die; stand-in lane views),-0.0173,-
 place_lane_pair,614e5c1,aic_lane,placement (banks in pairs; trial on 4 threads),-0.0034,,,,,,,lane_bank_pitch.rst
 cts_lane_pair,614e5c1,aic_lane,clock tree (banks in pairs; trial on 4 threads),-0.0246,-0.0928,0.0059,,,,,lane_bank_pitch.rst
 grt_lane_pair,614e5c1,aic_lane,global route before repair (banks in pairs; trial on 4 threads),,,,0,,,,lane_bank_pitch.rst
+grt_lane_pair_repair,614e5c1,aic_lane,global route after repair (banks in pairs; trial on 4 threads),-0.0587,-7.9488,0.0094,0,,,,lane_bank_pitch.rst

@@ -40,7 +40,7 @@ figure and the run that gave it.
 | setup at SS, placed, lane | within 50 ps at placement | -3.4 ps with the banks in pairs facing shared gaps (-4.4 ps with 28 um gaps facing east) | runs/lane_bank_pitch.rst |
 | setup at SS, placed, top | within 50 ps at placement | -4.0 ps (TNS -13.7 ps) | runs/legal_setup_repair.rst |
 | setup and hold, lane, after the tree | 0 ps | setup -24.6 ps (TNS -92.8 ps), hold +19.6 ps (SS) and +5.9 ps (FF), 2,525 hold buffers, banks in pairs | runs/lane_bank_pitch.rst |
-| setup and hold, lane, global route | 0 ps | overflow 0 at the 20% reserve with the banks in pairs; timing after its repair not yet read | runs/lane_bank_pitch.rst |
+| setup and hold, lane, global route | 0 ps | overflow 0 at the 20% reserve with the banks in pairs; after its repair setup -58.7 ps (TNS -7.9 ns) at SS on the router's parasitics, hold +9.4 ps at FF | runs/lane_bank_pitch.rst |
 | SRAM clock lead | 40 to 50 ps | lane banks 41.1 to 49.5 ps at FF after the tree; hold SRAMs 46.7 to 59.1 ps at FF at the top's global route on stand-in lane views | runs/lane_bank_pitch.rst, runs/top_new_die.rst |
 | setup and hold, flat, extracted, SS and FF | 0 ps | not run (no routed level) | |
 | insertion delay | 595 ps | 676.9 ps at SS at the top's global route on stand-in lane views (top 283.3 ps, view 393.6 ps); the lane's own tree reaches 325.3 to 379.9 ps at SS (missed) | runs/top_new_die.rst, runs/lane_bank_pitch.rst |
