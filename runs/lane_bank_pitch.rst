@@ -160,12 +160,30 @@ select ``stage_pair``, which drives a chain of four buffers of fanout 29
 to 53 (+71.6 ps on placement parasitics, -65 ps on the router's). The
 router's clock wires also widen the flop spread from 54.6 to 104.7 ps.
 
-Global route ends without overflow at the 20% reserve. The tree is 14 ps
+Global route ends without overflow at the 20% reserve. The flow's own run
+of the committed scripts (``make`` to global route, eight threads) then gave
+the same figures line for line: -3.4 ps at placement, -24.6 ps and 2,525
+hold buffers after the tree, no overflow, and -58.7 ps and 1,226 hold
+buffers after global route's repair. The tree is 14 ps
 shorter on the mean and needed 1,330 fewer hold buffers, and setup after
 the tree misses by 24.6 ps (TNS -92.8 ps), against -6.8 ps for the 28 um
 gaps. The paired floorplan is now the flow's (lane_floorplan.tcl), and the
 floorplan check expects the MY and R0 pattern; it fails on the 28 um
 placement with all banks MY.
+
+Detailed route
+==============
+
+The detailed route of the paired trial's global route (eight threads) was
+converging when this record was written:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 40520.      (iteration 0, 35 minutes)
+       Completing 80% with 13991 violations.            (iteration 1)
+
+It uses about 22 GB. It had not finished, and is to be made again
+from the flow's global route (``make lane-route``).
 
 Not run
 =======
@@ -174,7 +192,7 @@ Detailed route, ECO, GDS, the lane's views and its sign-off run were not
 made when this record was written. The flow's run with 28 um gaps was
 stopped in the repair after global route (921 buffers for slew and
 capacitance), once the paired trial had routed globally without overflow.
-The paired trial's detailed route was started on its global route.
+The paired trial's detailed route had not finished.
 
 Mutants
 =======

@@ -36,7 +36,8 @@ place_lane_gap28,e041ccf,aic_lane,placement (28 um bank gaps),-0.0044,,,,,,,lane
 cts_lane_gap28,e041ccf,aic_lane,clock tree (28 um bank gaps),-0.0068,-0.0069,0.0094,,,,,lane_bank_pitch.rst
 grt_lane_gap28,e041ccf,aic_lane,global route before repair (28 um bank gaps),,,,431,,,,lane_bank_pitch.rst
 grt_top_newdie,3f721f1,aic,global route (new die; stand-in lane views),-0.0173,-0.098,0.0199,0,,,,top_new_die.rst
-place_lane_pair,614e5c1,aic_lane,placement (banks in pairs; trial on 4 threads),-0.0034,,,,,,,lane_bank_pitch.rst
-cts_lane_pair,614e5c1,aic_lane,clock tree (banks in pairs; trial on 4 threads),-0.0246,-0.0928,0.0059,,,,,lane_bank_pitch.rst
-grt_lane_pair,614e5c1,aic_lane,global route before repair (banks in pairs; trial on 4 threads),,,,0,,,,lane_bank_pitch.rst
-grt_lane_pair_repair,614e5c1,aic_lane,global route after repair (banks in pairs; trial on 4 threads),-0.0587,-7.9488,0.0094,0,,,,lane_bank_pitch.rst
+place_lane_pair,614e5c1,aic_lane,placement (banks in pairs; trial on 4 threads; flow run on 8 threads identical),-0.0034,,,,,,,lane_bank_pitch.rst
+cts_lane_pair,614e5c1,aic_lane,clock tree (banks in pairs; trial on 4 threads; flow run on 8 threads identical),-0.0246,-0.0928,0.0059,,,,,lane_bank_pitch.rst
+grt_lane_pair,614e5c1,aic_lane,global route before repair (banks in pairs; trial on 4 threads; flow run on 8 threads identical),,,,0,,,,lane_bank_pitch.rst
+grt_lane_pair_repair,614e5c1,aic_lane,global route after repair (banks in pairs; trial on 4 threads; flow run on 8 threads identical),-0.0587,-7.9488,0.0094,0,,,,lane_bank_pitch.rst
+dr_lane_pair,614e5c1,aic_lane,detailed route (banks in pairs; unfinished, 13991 violations at 80% of pass 2),,,,,13991,,,lane_bank_pitch.rst

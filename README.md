@@ -135,10 +135,11 @@ colon. The main open items are these.
 - The lane has not been routed in detail. With the banks in pairs facing
   shared gaps its slots stay near their banks and its global route after
   the tree and repair has no overflow at the 20% reserve; setup after the
-  tree misses by 24.6 ps (runs/lane_bank_pitch.rst). Those results come
-  from a trial run of the same scripts on four threads; the flow's own run
-  of the committed floorplan, detailed route, ECO, GDS, hand-off views and
-  the lane's full sign-off run are still to be made.
+  tree misses by 24.6 ps, and by 58.7 ps after global route's repair on
+  the router's parasitics (runs/lane_bank_pitch.rst). A detailed route of
+  it was converging (40,520 violations after the first pass, 13,991 at 80%
+  of the second) and had not finished when this was written. Detailed route, ECO, GDS, hand-off
+  views and the lane's full sign-off run are still to be made.
 - Insertion is 676.9 ps at SS against 595 ps at the top's global route on
   stand-in lane views. The top's part is 283.3 ps over the path from the
   southwest `clk` pin to the far lane pin, so the lane's own tree (325.3 to
