@@ -80,3 +80,8 @@ min = 1000
 [[goal]]
 figure = "bench_first_llr_cycles"
 max = 9
+
+# Die outline of the specification: 439.128 x 366.930 um (1.2:1, lanes at 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 161130

@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Lane outline of the specification: 192.024 x 172.530 um (54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 33130
