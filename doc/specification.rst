@@ -1101,9 +1101,12 @@ pressure      ``res_tready`` held low, credits trickling, start   R5
               configuration beats in the data phase and to
               unused addresses, also as a packet of their own
 reset         resets of 4 to 7 cycles in the data phase, in       R7, R15
-              readout, with an ACK due and in the bank clear,
-              each followed by a full slot, and 8 credits
-              granted only in the bank clear
+              readout (once with a residual beat held), with an
+              ACK due and in the bank clear, each followed by a
+              full slot, inputs offered from the first edge
+              after reset, one credit at a time in the first
+              readout after each reset, and 8 credits granted
+              only in the bank clear
 mixed         a full-size buffer, then short slots with random
               configurations over the whole legal range of N_RE,
               Ncb' of 1, and N_RE of 32,768
@@ -1131,8 +1134,13 @@ re_per_kcycle     1000      1000          workload, aligned
 first_llr_cycles  8         at most 9     workload
 ================  ========  ============  ===================
 
-The reset run does not start from a random state. Random starts come with
-the netlist runs of the sign-off command, which have not run.
+The sign-off command starts the RTL runs from zeros. All twelve runs also
+pass on the RTL from random starts, in which Verilator randomizes every
+register, memory word and uninitialized testbench variable
+(``+verilator+rand+reset+2`` with seeds 11, 22 and 33, on a bench built with
+the Verilator options of the sign-off command's bench check, 36 of 36 runs).
+These runs are not part of CI. The netlist runs of the sign-off command
+start from three random states and from all ones.
 
 16.2 Murphi models
 ------------------

@@ -155,6 +155,9 @@ module aic_tb;
   int    start_delay = 0;
   bit    start_early = 1'b0;
   bit    start_in_reset = 1'b0;
+  bit    credits_exact = 1'b0;
+  bit    hold_cut_report = 1'b0;
+  int    held_report_slot = -1;
   int    res_ready_percent = 100;
   int    res_hold_cycles = 0;
   bit    held_valid = 1'b1;
@@ -230,6 +233,7 @@ module aic_tb;
   int  credit_history [LANES][16];
   int  start_wait [LANES];
   bit  avail_seen [LANES];
+  bit  exact_readout [LANES];
   int  llr_beats = 0;
   int  first_llr_worst = -1;
 
@@ -418,6 +422,9 @@ module aic_tb;
         ack_delay = 2;
         ack_junk_in_reset = 1'b1;
         start_in_reset = 1'b1;
+        credits_exact = 1'b1;
+        res_hold_cycles = 1000;
+        hold_cut_report = 1'b1;
       end
       default: error($sformatf("unknown test %s", test_name));
     endcase
@@ -443,6 +450,25 @@ module aic_tb;
   endfunction
 
   function automatic void begin_reset(int cycles, int abandoned, int credits);
+    int    readouts;
+    string cut;
+
+    // What the reset cuts off
+    readouts = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      readouts += link_state[lane] == LINK_READOUT;
+    cut = "";
+    if (!cleared)
+      cut = {cut, ", in the bank clear"};
+    if (in_data)
+      cut = {cut, ", in its data phase"};
+    if (ack_due)
+      cut = {cut, ", ACK due"};
+    if (reports_pending > 0)
+      cut = {cut, ", residual report waiting"};
+    $display("cycle %0d: reset of %0d edges, slot %0d abandoned%s, %0d readouts running",
+             cycle, cycles, abandoned, cut, readouts);
+
     reset_left = cycles;
     reset_start = cycle;
     reset_end = -1;
@@ -465,6 +491,7 @@ module aic_tb;
       credit_deadline[lane] = -1;
       start_wait[lane] = -1;
       avail_seen[lane] = 1'b0;
+      exact_readout[lane] = credits_exact;
     end
 
     in_data = 1'b0;
@@ -475,6 +502,7 @@ module aic_tb;
     ack_wait = -1;
     reports_pending = 0;
     res_waiting = 1'b0;
+    res_hold_left = 0;
     beat_offered = 1'b0;
   endfunction
 
@@ -523,6 +551,8 @@ module aic_tb;
     end else if (!rst_n) begin
       rst_n = 1'b1;
       reset_end = cycle;
+      if (resets_applied > 0)
+        $display("cycle %0d: rst_n rose after %0d edges low", cycle, cycle - reset_start);
     end
   endfunction
 
@@ -600,7 +630,7 @@ module aic_tb;
       // Credits sampled during reset must be dropped, and those of the bank clear counted.
       if (!rst_n) begin
         llr_start[lane] = start_in_reset && !reset_settling(cycle);
-        llr_credit[lane] = start_in_reset && $urandom_range(1, 0) == 0;
+        llr_credit[lane] = start_in_reset && (credits_exact || $urandom_range(1, 0) == 0);
         continue;
       end
 
@@ -612,7 +642,13 @@ module aic_tb;
       end else begin
         outstanding = credits_granted[lane] - beats_received[lane];
       end
-      if (outstanding < MAX_CREDITS) begin
+      // Up to the end of the first readout after a reset, one credit at a time, from the first edge
+      // with rst_n high. A credit that the lane kept from before or during the reset then shows up as
+      // a beat without a credit (LLR3), and a dropped one as a late first beat (LLR4).
+      if (exact_readout[lane]) begin
+        if (outstanding == 0)
+          llr_credit[lane] = 1'b1;
+      end else if (outstanding < MAX_CREDITS) begin
         if (!credits_trickle)
           llr_credit[lane] = $urandom_range(7, 0) != 0;
         else if (avail_seen[lane])
@@ -780,7 +816,8 @@ module aic_tb;
     slot_ack_end[ack_due_slot] = cycle;
     if (ack_items[0].word[1:0] == 2'd1 || ack_items[0].word[1:0] == 2'd2) begin
       reports_pending = 4;
-      res_hold_left = res_hold_cycles;
+      if (held_report_slot < 0 || ack_due_slot == held_report_slot)
+        res_hold_left = res_hold_cycles;
     end
   endfunction
 
@@ -945,6 +982,7 @@ module aic_tb;
     if (expected.last) begin
       link_state[lane] = LINK_IDLE;
       avail_seen[lane] = 1'b0;
+      exact_readout[lane] = 1'b0;
       slot_lanes_done[expected.slot]++;
       if (slot_lanes_done[expected.slot] == LANES && expected.slot == wait_slot)
         last_llr_edge = cycle;
@@ -1033,8 +1071,23 @@ module aic_tb;
         slot_beats[slot][lane] = 0;
     end
     choose_settings();
+    for (int lane = 0; lane < LANES; lane++)
+      exact_readout[lane] = credits_exact;
     path = {"tests/cases/", test_name, ".txt"};
     load_case(path);
+
+    // Only the report of the slot that the first readout reset cuts is held, so that this reset also
+    // meets a waiting residual beat and the reports of the other slots are still checked.
+    if (hold_cut_report) begin
+      foreach (stream_items[index]) begin
+        if (stream_items[index].kind == "R" && stream_items[index].after > 0) begin
+          held_report_slot = stream_items[index].slot;
+          break;
+        end
+      end
+      if (held_report_slot < 0)
+        error("no reset in a readout to meet a held residual report");
+    end
 
     // Power-on reset
     reset_left = reset_cycles;
