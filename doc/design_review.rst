@@ -297,18 +297,25 @@ in the following table.
        where it stands. Rules IN1 to IN4 of the interface are therefore
        checked nowhere, and a lane hold that the beat queue takes up, as in
        Q2, passes every run.
-     - Open. A monitor of rules IN1 to IN4 bound into each lane from the
-       testbench is refused by the sign-off command's design check, which
-       counts a bind as reaching inside the design. The rules will be
-       checked by assertions in ``aic_lane`` with its next RTL change,
-       because even an assertion renames the cells of the lane's netlist,
-       and its layout then has to be rebuilt from synthesis.
-     - A scratch build with the bound monitor and all twelve runs (run, no
-       break of IN1, IN3 or IN4). The hold run's lanes held ``in_ready`` at
-       0 for 8 edges at a replayed RE and the release. Rule IN2 had named
-       the release as the end of the data phase, against case M11, and now
-       ends at the last data RE. No monitor check was seen to fail on a bad
-       input.
+     - Rules IN1 to IN4 are assertions in ``aic_lane`` at the lane's pins
+       (``in1_beat_held``, ``in2_data_ready``, ``in3_release_closes``,
+       ``in3_readout_opens``, ``in3_spine_quiet``, ``in4_first_beat`` and
+       ``in4_credit_beat``). A monitor bound in from the testbench is refused
+       by the sign-off command's design check. The lane cannot tell a crowded
+       slot from its own signals, so rule IN2 is checked as "after a data RE
+       is taken, ``in_ready`` is 0 only behind a hold of the bank queues".
+       The unused credit and the readout waiting for a credit of rule IN4
+       are read from the readout's credit counter.
+     - The sign-off bench, which builds the assertions and fails on any of
+       them, in all twelve runs (run, passed). Each assertion was seen to
+       fire in a scratch build of the same bench with one fault in a copy of
+       the RTL: a bit of ``in_data`` changed while a beat waits,
+       ``in_ready`` dropped in the data phase or raised after the release,
+       the readout phase ended early, ``in_valid`` raised after the release,
+       the first beat one edge late, and credits two edges late (run, each
+       fired). The hold run's lanes hold ``in_ready`` at 0 for 8 edges at a
+       replayed RE and the release, which rule IN2 allows since the data
+       phase ends at the last data RE (case M11).
    * - Q4
      - medium
      - Three queue paths fail setup at SS on the clock-tree database of the
@@ -344,19 +351,20 @@ in the following table.
        send register still waits, so a word is lost, or makes the head issue
        with another word's address. The Murphi model uses the rules without
        forecasts, and no check in the repository compares them.
-     - Open. ``leaving`` is built from the next state of every input of
+     - ``leaving`` is built from the next state of every input of
        ``written`` (slot claims, the issued and macro-read stages, write
        turns, and the send register's valid flag and bank), so the two are
-       equal after reset. The two comparisons will become assertions in
-       ``aic_lane_queue`` with the lane's next RTL change (finding Q3).
-     - A scratch monitor in every cycle of the twelve bench runs and the
-       scratch slots (run, no mismatch, and seen to fire when ``leaving``
-       stands in for ``send_leaves``). A second scratch monitor bound to
-       each bank queue in all twelve runs (run, no mismatch). With
-       ``leaving`` in place of ``send_leaves`` it fired about 79,000 times
-       in the workload run, which still passed. With the head's address
-       taken from the wrong register it fired, and the bench failed on the
-       LLRs of link 2.
+       equal after reset. Two assertions in ``aic_lane_queue`` compare them
+       in every cycle: ``forecast_send_leaves`` (``send_leaves`` of the
+       streams whose send register names the bank equals ``written``) and
+       ``forecast_head_address`` (``head_address`` equals the address in the
+       head stream's slot).
+     - The sign-off bench in all twelve runs (run, passed). In a scratch
+       build with ``send_leaves`` inverted for one stream every 16 cycles,
+       ``forecast_send_leaves`` fired in every lane and the workload run
+       still passed. With one bit of ``head_address`` inverted every 16
+       cycles, ``forecast_head_address`` fired and the bench failed on the
+       LLRs (run).
 
 No case was found in which the order of accumulation differs from section
 7.4 of the block specification, a word is lost or applied twice, a slot is

@@ -479,4 +479,26 @@ module aic_lane_queue
 
   assign empty = !(|slot_busy);
 
+  // --------------------------------------------------------------------------
+  // Forecast checks
+  // --------------------------------------------------------------------------
+  function automatic logic [7:0] selected_address(input logic [QUEUE_DEPTH-1:0]      select,
+                                                  input logic [QUEUE_DEPTH-1:0][7:0] address);
+    logic [7:0] value;
+
+    value = '0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (select[index]) begin
+        value = value | address[index];
+      end
+    end
+    return value;
+  endfunction
+
+  forecast_send_leaves : assert property (@(posedge clk) disable iff (reset)
+    (send_leaves & send_here) == written);
+
+  forecast_head_address : assert property (@(posedge clk) disable iff (reset)
+    !(|head_stream) || head_address == selected_address(head_select, slot_address));
+
 endmodule

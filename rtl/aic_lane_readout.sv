@@ -27,19 +27,21 @@ module aic_lane_readout
   output logic [127:0]         llr_data
 );
 
-  logic            active;
-  logic            issue;
-  logic [9:0]      beat;
-  logic [9:0]      beat_final;
-  logic            beat_is_final;
-  logic [7:0]      credits;
+  logic             active;
+  logic             issue;
+  logic [9:0]       beat;
+  logic [9:0]       beat_final;
+  logic             beat_is_final;
+  logic [7:0]       credits;
 
-  logic            zero_valid;
-  logic [1:0]      zero_pair;
-  logic [3:1]      stage_valid;
-  logic [3:1]      stage_last;
-  logic [3:1][1:0] stage_pair;
-  logic            output_clock;
+  logic             zero_valid;
+  logic [1:0]       zero_pair;
+  logic [3:1]       stage_valid;
+  logic [3:1]       stage_last;
+  logic [2:1][1:0]  stage_pair;
+  logic [7:0][1:0]  output_pair;
+  logic [7:0][15:0] output_data;
+  logic             output_clock;
 
   // --------------------------------------------------------------------------
   // Beat issue
@@ -100,7 +102,15 @@ module aic_lane_readout
     zero_address  <= beat[9:2];
     stage_pair[1] <= beat[1:0];
     stage_pair[2] <= stage_pair[1];
-    stage_pair[3] <= stage_pair[2];
+  end
+
+  // The last pair select has one copy per 16 bits of llr_data, so each copy
+  // can be placed beside its own port registers. A single register drove
+  // the whole output and was the lane's worst setup path. The block is kept
+  // because synthesis would merge the equal copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    output_pair <= {8{stage_pair[2]}};
   end
 
   assign idle = !active && !zero_valid && !(|stage_valid);
@@ -125,8 +135,15 @@ module aic_lane_readout
     end
   end
 
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    logic [127:0] pair_data;
+
+    assign pair_data          = {bank_data[2*output_pair[group] + 1], bank_data[2*output_pair[group]]};
+    assign output_data[group] = pair_data[16*group +: 16];
+  end
+
   always_ff @(posedge output_clock) begin
-    llr_data <= {bank_data[2*stage_pair[3] + 1], bank_data[2*stage_pair[3]]};
+    llr_data <= output_data;
   end
 
 endmodule

@@ -69,8 +69,10 @@ fi
 # ----------------------------------------------------------------------------
 # Compile
 # ----------------------------------------------------------------------------
+# Icarus parses no concurrent assertion, so the lane's port and queue
+# assertions are left to the Verilator bench.
 start=$SECONDS
-if ! iverilog -g2012 -o "$work/sim.vvp" -s reset_tb tests/checks/reset_tb.sv "${sources[@]}" \
+if ! iverilog -g2012 -gno-assertions -o "$work/sim.vvp" -s reset_tb tests/checks/reset_tb.sv "${sources[@]}" \
      tb/fakeram_256x64.sv tb/fakeram_256x128.sv -l "$cell_models" > "$work/compile.log" 2>&1; then
   grep -v 'sorry' "$work/compile.log" | tail -n 20
   fail "compile failed, log in $work/compile.log"

@@ -110,15 +110,26 @@ content of its inputs changes.
 
 ## RTL freeze
 
-The RTL is frozen as of commit e041ccf, whose lane port gates were the last
-change (runs/lane_bank_pitch.rst). The changes before it each came from a
-failing bench run or a timing report: send registers for the stall run
+The RTL was frozen at commit e041ccf, whose lane port gates were the last
+functional change (runs/lane_bank_pitch.rst). The changes before it each came
+from a failing bench run or a timing report: send registers for the stall run
 (runs/stall_fix.rst), the pipelined queue control (runs/queue_timing.rst) and
 the port gates' enable path after the lane's tree. Any later RTL change needs
-such a reason. Coverage runs in CI from the freeze. The one change planned is
-a set of assertions for rules IN1 to IN4 and for the queue's forecasts
-(design review, Q3 and Q6). They add no logic, but they renumber the cells of
-the lane's netlist, so the lane's layout would be rebuilt from synthesis.
+such a reason. Coverage runs in CI from the freeze.
+
+Two lane changes followed the freeze, and the lane's layout is rebuilt from
+synthesis for them.
+
+- Assertions of rules IN1 to IN4 at the lane's pins and of the bank queue's
+  two registered forecasts (design review, Q3 and Q6). The testbench judges
+  only the block's pins, so these rules were checked nowhere, and the
+  assertions add no logic because synthesis reads the RTL without them.
+- Eight copies of the readout's last pair-select register, one for each 16
+  bits of `llr_data`. The single register drove 44 loads across the lane and
+  started the routed lane's worst setup path (-84.6 ps at SS before the ECO,
+  with `llr_data` port registers still among the endpoints that miss after
+  it, runs/lane_route.rst), and each copy can be placed beside its own port
+  registers.
 
 ## Open items
 
@@ -145,10 +156,9 @@ colon. The main open items are these.
   levels 196.0 ps against 100 ps (flat timing). The lane's own tree takes
   344.0 to 429.4 ps, against the 300 ps budgeted for it.
 - Crowded slots (interface, section 3.1) can hold `re_tready` in the data
-  phase. The rules of the lane's input port and the queue's forecasts are
-  checked only in scratch runs (design review, Q3 and Q6), since a bound
-  monitor fails the sign-off command's design check. They wait for
-  assertions in the lane's RTL with its next change.
+  phase. The lane's assertion of rule IN2 excepts every hold of the bank
+  queues, because the lane cannot tell a crowded slot from its own signals
+  (design review, Q3).
 - The lane maps to 79,595 routed cells against the planned 48,000. Its
   outline is 192.024 x 172.530 um to keep 54%, and the top's die
   439.128 x 366.930 um.
