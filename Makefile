@@ -33,6 +33,10 @@ model:
 # to them.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
+# Synthesis maps no SLVT cell, which repair and the clock tree take where a
+# path needs one. With SLVT free, Yosys gave 15% of the lane's cells SLVT.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
 # $(call orfs,level,variant,targets,variables). ORFS runs its goals one
 # after another, so it never takes make's job slots.
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -79,14 +83,14 @@ lane-final: $(LANE)/final.done
 lane-views: $(LANE)/views.done
 
 $(LANE)/synth.key: FORCE
-	$(call update_key,$@,$(LANE_INPUTS),$(DONT_USE) $(FLOW_HOME))
+	$(call update_key,$@,$(LANE_INPUTS),$(SYNTH_DONT_USE) $(FLOW_HOME))
 
 $(LANE)/floorplan.key: FORCE
 	$(call update_key,$@,$(LANE_INPUTS) $(call hooks,lane),$(DONT_USE) $(FLOW_HOME))
 
 $(LANE)/synth.done: $(LANE)/synth.key
 	rm -rf $(LANE)/results $(LANE)/logs $(LANE)/reports $(LANE)/objects
-	$(call orfs,aic_lane,base,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call orfs,aic_lane,base,do-yosys-canonicalize do-yosys do-1_synth,DONT_USE_CELLS="$(SYNTH_DONT_USE)")
 	touch $@
 
 $(LANE)/floorplan.done: $(LANE)/synth.done $(LANE)/floorplan.key
@@ -105,15 +109,24 @@ $(LANE)/floorplan.done: $(LANE)/synth.done $(LANE)/floorplan.key
 # over the free area with a real cell density near 0.50.
 LANE_PLACE_VARS = PLACE_DENSITY=0.58 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1
 
+# Repair margins, read by every repair from placement to global route.
+# Setup: the routed lane of the lane routed record lost 21 ps from placement
+# to the tree and 26 ps from global route to extraction, with repair to 0.
+# Hold: the same lane lost 8 ps from the tree's 10 ps margin to the routed
+# FF corner, and hold inside the lane reads 4 to 6 ps worse in flat timing
+# than alone. Slew: 182 pins went over the limit only after detailed route,
+# on nets that global route had estimated inside it.
+LANE_REPAIR_VARS = SETUP_SLACK_MARGIN=30 HOLD_SLACK_MARGIN=20 SLEW_MARGIN=20 CAP_MARGIN=20
+
 $(LANE)/place.key: FORCE
-	$(call update_key,$@,/dev/null,$(LANE_PLACE_VARS))
+	$(call update_key,$@,/dev/null,$(LANE_PLACE_VARS) $(LANE_REPAIR_VARS))
 
 $(LANE)/global_place.done: $(LANE)/floorplan.done $(LANE)/place.key
-	$(call orfs,aic_lane,base,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(LANE_PLACE_VARS))
+	$(call orfs,aic_lane,base,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(LANE_PLACE_VARS) $(LANE_REPAIR_VARS))
 	touch $@
 
 $(LANE)/place.done: $(LANE)/global_place.done
-	$(call orfs,aic_lane,base,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(LANE_PLACE_VARS))
+	$(call orfs,aic_lane,base,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(LANE_PLACE_VARS) $(LANE_REPAIR_VARS))
 	touch $@
 
 # Clock tree, routing and finishing. Each stage writes its database, and
@@ -126,18 +139,19 @@ LANE_ECO_HOOKS   = $(ROOT)/flow/scripts/lane_eco.tcl $(ROOT)/flow/scripts/lane_e
                    $(ROOT)/flow/scripts/route_clock_rules.tcl
 
 $(LANE)/cts.key: FORCE
-	$(call update_key,$@,$(LANE_CTS_HOOKS),$(FLOW_HOME))
+	$(call update_key,$@,$(LANE_CTS_HOOKS),$(LANE_REPAIR_VARS) $(FLOW_HOME))
 
 # A few gcells over by one track are left to detailed routing rather than
 # failing the stage.
 LANE_GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Repair after global route takes every hold miss but only the worst fifth of
-# the setup misses, which the extracted routing reads 20 to 45 ps better.
-LANE_GRT_VARS = TNS_END_PERCENT=20
+# Repair after global route takes every hold miss and half of the setup
+# misses, to bound its time. The stage took 43 minutes on the routed lane
+# with a fifth of them.
+LANE_GRT_VARS = TNS_END_PERCENT=50
 
 $(LANE)/route.key: FORCE
-	$(call update_key,$@,$(LANE_ROUTE_HOOKS),$(LANE_GRT_ARGS) $(LANE_GRT_VARS) $(FLOW_HOME))
+	$(call update_key,$@,$(LANE_ROUTE_HOOKS),$(LANE_GRT_ARGS) $(LANE_GRT_VARS) $(LANE_REPAIR_VARS) $(FLOW_HOME))
 
 $(LANE)/final.key: FORCE
 	$(call update_key,$@,$(LANE_FINAL_HOOKS),$(FLOW_HOME))
@@ -146,11 +160,11 @@ $(LANE)/eco.key: FORCE
 	$(call update_key,$@,$(LANE_ECO_HOOKS),$(FLOW_HOME))
 
 $(LANE)/cts.done: $(LANE)/place.done $(LANE)/cts.key
-	$(call orfs,aic_lane,base,do-4_1_cts do-4_cts,$(LANE_PLACE_VARS))
+	$(call orfs,aic_lane,base,do-4_1_cts do-4_cts,$(LANE_PLACE_VARS) $(LANE_REPAIR_VARS))
 	touch $@
 
 $(LANE)/global_route.done: $(LANE)/cts.done $(LANE)/route.key
-	$(call orfs,aic_lane,base,do-5_1_grt,GLOBAL_ROUTE_ARGS="$(LANE_GRT_ARGS)" $(LANE_GRT_VARS) $(LANE_PLACE_VARS))
+	$(call orfs,aic_lane,base,do-5_1_grt,GLOBAL_ROUTE_ARGS="$(LANE_GRT_ARGS)" $(LANE_GRT_VARS) $(LANE_PLACE_VARS) $(LANE_REPAIR_VARS))
 	touch $@
 
 $(LANE)/route.done: $(LANE)/global_route.done

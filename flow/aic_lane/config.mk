@@ -11,6 +11,10 @@ export DESIGN_NICKNAME = aic_lane
 export VERILOG_FILES  ?= $(call AIC_RTL_FILES,$(AIC_ROOT)/rtl/common.f $(AIC_ROOT)/rtl/lane.f)
 export SDC_FILE        = $(AIC_ROOT)/flow/constraints/aic_lane.sdc
 
+# SLVT serves the clock tree and setup repair. LVT stays first, so flops,
+# fill and taps keep it.
+export ASAP7_USE_VT    = LVT RVT SLVT
+
 export ADDITIONAL_LEFS = $(AIC_PLATFORM)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(AIC_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
@@ -46,17 +50,19 @@ export AIC_SCAN_CHAINS = 0 1 2 3
 # The banks leave the clock net before the tree and are hung back on it
 # after, ahead of their input registers. The SDC is read again after the
 # tree for the port budgets, and the flow has unset SDC_FILE by then.
+# The tree and the gates are SLVT, of mixed drive (cts_prepare.tcl gives
+# the reason). The gates are clustered within 20 um: in groups of up to 84
+# um, one leaf net to four gates of bank 2 was routed 176 um long against
+# 77 um estimated, and the bank's flops came 80 ps late.
 export LAYER_PARASITICS_FILE = $(AIC_SCRIPTS)/lane_rc.tcl
-export PRE_CTS_TCL           = $(AIC_SCRIPTS)/cts_bank_detach.tcl
+export PRE_CTS_TCL           = $(AIC_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL          = $(AIC_SCRIPTS)/cts_repair.tcl
 export AIC_LANE_SDC          = $(AIC_ROOT)/flow/constraints/aic_lane.sdc
 export AIC_BANK_LEAD         = 45
-export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
-
-# The port budgets already carry the boundary's hold margin, and hold inside
-# the lane reads a few ps worse in flat timing than alone, so 10 ps covers
-# the lane's own paths.
-export HOLD_SLACK_MARGIN     = 10
+export AIC_CLOCK_GATE        = ICGx2_ASAP7_75t_SL
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
+                               -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                               -macro_clustering_size 4 -macro_clustering_max_diameter 20
 export SKIP_REPORT_METRICS   = 1
 
 # ----------------------------------------------------------------------------
@@ -66,7 +72,7 @@ export SKIP_REPORT_METRICS   = 1
 # M4 and M5 alone they overflowed global routing where the gated branches
 # meet in the middle of the lane. They take every signal layer instead.
 export PRE_GLOBAL_ROUTE_TCL  = $(AIC_SCRIPTS)/route_clock_rules.tcl
-export POST_GLOBAL_ROUTE_TCL = $(AIC_SCRIPTS)/route_grt_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(AIC_SCRIPTS)/route_grt_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -36,7 +36,8 @@ if {$enable_net eq "NULL"} {
   $enable_port connect $enable_net
 }
 
-set chains $::env(AIC_SCAN_CHAINS)
+set chains      $::env(AIC_SCAN_CHAINS)
+set port_buffer BUFx4_ASAP7_75t_R
 set flops  {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -116,10 +117,21 @@ foreach entry $ports_by_band {
   }
 
   # The RTL ties each scan output low. Its tie cell goes once it drives nothing.
+  # The flow buffered the ports while the tie still drove them, and the last
+  # QN net often feeds logic as well, so each chain ends on a port buffer of
+  # its own.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  set port_box [$scan_out getBBox]
+  $buffer setLocation [expr {min(max([$port_box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 2 * $dbu)}] \
+    [expr {min(max([$port_box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 2 * $dbu)}]
+  $buffer setPlacementStatus PLACED
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set drivers [lmap pin [$tied getITerms] {$pin getInst}]
     if {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
