@@ -306,6 +306,8 @@ top-bumps: $(TOP)/place.done
 	  AIC_DB=$(TOP)/results/2_floorplan.odb openroad -no_init -exit $(ROOT)/flow/scripts/top_bumps.tcl \
 	  | sed -n '/^# V/,$$p'; } > $(TOP)/bumps.toml
 
+include flow/views.mk
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
@@ -360,6 +362,7 @@ check-scan-lane: $(LANE)/global_place.done
 # Every level to GDS and views, then the sign-off command on each level and
 # the project's own checks on the routed databases.
 signoff: lane-views top-final
+	$(MAKE) views
 	scripts/signoff.sh
 
 # ----------------------------------------------------------------------------

@@ -32,6 +32,9 @@ accepts no transfer until that ends (interface document, section 6).
 3. Port budgets
 ===============
 
+3.1 Block ports
+---------------
+
 The following table lists the delays outside the block that each interface
 may use, against the mean clock arrival. The minimum (hold) budget is 0 ps on
 every port.
@@ -50,6 +53,42 @@ Interface       Edge        Budget, inputs and outputs (func)
 Every port is registered inside the block. The sending and receiving logic
 should drive from and sample into registers near the block's edge, with
 BUFx4-class drivers and loads of about 4 fF, as the constraints assume.
+
+3.2 Lane ports
+--------------
+
+Each lane ``aic_lane`` is hardened once and placed four times, and the same
+budgets hold at every placement. They count from the lane's own mean clock
+arrival at its registers and are derived in the block specification, section
+12. The minimum of -45 ps lets the spine's data change 45 ps before that
+arrival on inputs, and holds the lane's outputs until 45 ps after it, so the
+lane carries the hold margin of the boundary for all four copies. The
+following table gives the budgets by interface, as set in the lane's
+constraints of each mode. The flow's own constraints use the functional
+figures.
+
+==========  ======  ============================================  =========  =========  =========  =========
+Interface   Way     Ports                                         Func max   Func min   Shift max  Shift min
+==========  ======  ============================================  =========  =========  =========  =========
+``in_``     input   ``in_valid``, ``in_kind[1:0]``,               400        -45        4000       -45
+                    ``in_data[63:0]``
+``in_``     output  ``in_ready``                                  400        -45        4000       -45
+reset       input   ``rst_n``                                     400        -45        4000       -45
+``llr_``    input   ``llr_start``, ``llr_credit``                 400        -45        4000       -45
+``llr_``    output  ``llr_avail``, ``llr_valid``, ``llr_last``,   400        -45        4000       -45
+                    ``llr_data[127:0]``
+``scan_``   input   ``scan_in[3:0]``, ``scan_en``                 400        -45        4000       -45
+``scan_``   output  ``scan_out[3:0]``                             400        -45        4000       -45
+==========  ======  ============================================  =========  =========  =========  =========
+
+All figures are in ps. In the functional mode ``scan_en`` is held at 0 by
+case analysis, and in the flow's constraints, which cover both modes, its
+paths take ten cycles for setup because it changes only around shift.
+
+The hand-off SDC of each mode (section 5) gives the same budgets as numbers
+against the ideal clock edge. The lane's mean arrival at the corner of the
+file is added to each input delay and subtracted from each output delay, and
+the figure used is written in the file's header.
 
 4. Modes
 ========

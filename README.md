@@ -87,6 +87,7 @@ Other targets:
 | `make top-place` | top synthesis, floorplan and placement on the lane views |
 | `make check-reset`, `make check-scan-lane` | the project's reset and scan simulations |
 | `make images` | layout pictures into runs/ |
+| `make views` | hand-off views of the routed lane and top into build/views (GDS, LEF, Liberty at SS, TT and FF, netlists with the scan chains, SPEF, self-contained SDC of each mode) |
 
 The project's own checks for targets that the sign-off command does not
 measure are in scripts/checks: flat timing over both levels
