@@ -629,21 +629,62 @@ lanes' flops. All 36 SRAMs, in the lanes and in the spine, are clocked 40 to
 11.2 Insertion delay
 --------------------
 
-The insertion delay is budgeted in the following table against the
-specification's limit of 595 ps at SS. The lengths follow from the outline of
-section 14. The delays are estimates, to be replaced by the tap-arrival
-report and the flat timing of the first full pass.
+The specification's limit is 595 ps at SS from the ``clk`` pin to any flop or
+macro clock pin. The insertion measured on the routed levels is given in the
+following table, at SS on the extracted parasitics. The record column names
+the run record *Lane routed to GDS* (lane) or *Top on the routed lane's
+views* (top) and its section.
 
-===========================================  ========  =========
-Segment                                      Length    Delay
-===========================================  ========  =========
-trunk, 165 um east and 135 um north          300 um    150 ps
-H-tree, 69 um north or south, 22 um across   91 um     60 ps
-lane tree, or padded spine tree                        300 ps
-mean arrival at the registers                          510 ps
-latest register (section 11.3)                         533 ps
-margin to the limit                                    62 ps
-===========================================  ========  =========
+==============================================  ==============  =======
+Segment                                         Measured (ps)   Record
+==============================================  ==============  =======
+``clk`` pin to the latest lane tap              244.5           top, 4
+lane tree, tap to flops                         344.0 to 429.4  lane, 5
+latest lane flop, top's clock report            643.9           top, 4
+latest sink, flat timing over both levels       672.5           top, 6
+==============================================  ==============  =======
+
+The insertion misses the limit by 77.5 ps, and most of the excess lies in
+the lane's own tree, which was planned at 300 ps. The trunk and H-tree were
+planned at 210 ps. The top's clock report adds the latest clock tree path
+of the lane's timing view (399.4 ps) to the tap, whereas flat timing reads
+the lane's own netlist and parasitics at every instance, which is why the
+two figures differ.
+
+The lane is being rebuilt with a faster tree (SLVT buffers and ICGx2 SLVT
+gates clustered within 20 um). It is designed against the budget in the
+following table, which takes the top's part as measured.
+
+=================================================  ==========
+Term                                               ps
+=================================================  ==========
+insertion limit at SS                              595
+``clk`` pin to the latest lane tap, measured       244.5
+margin for the top's tree and for extraction       about 20
+latest lane sink                                   about 330
+=================================================  ==========
+
+The margin covers a change in the trunk and H-tree when the top is placed
+and routed again on the rebuilt lane's views.
+
+Trials of the tree builder on the placed lane, without timing repair, gave
+the arrivals in the following table on placement parasitics (run record
+*Lane clock tree trials*, section 3). They are estimates.
+
+=========================================================  ==============  ===========
+Tree                                                       Flops, SS (ps)  Spread (ps)
+=========================================================  ==============  ===========
+BUFx12 LVT, gates ICGx1 RVT (as routed)                    325.3 to 379.9  54.6
+BUFx8, x12, x16f SLVT, gates ICGx2 SLVT within 20 um       247.8 to 301.5  53.7
+=========================================================  ==============  ===========
+
+The second tree is the rebuilt lane's. On the routed lane, whose tree is
+the first, the extracted arrivals came 1.7 to 80.3 ps later than the same
+estimate, 21.3 ps on average. The late tail was one bank whose gate leaf net
+was routed at 2.28 times its bounding box. With the average added, the
+rebuilt tree reaches its latest flop at about 323 ps. A detour like that
+bank's would take it past the 330 ps budget, which the short gate clusters
+are meant to prevent. The rebuilt lane's routed figures are not known yet.
 
 11.3 Skew and tap spread
 ------------------------
@@ -653,22 +694,27 @@ intended SRAM offset included, and the specification's limit is 100 ps. The
 tap spread is the spread of arrival over the four lane clock pins, and its
 limit is 15 ps. The four branches differ only where the trunk meets the
 centre from the south and where buffers stand around the hold SRAM columns,
-so the spread is held well inside 15 ps by placing the H-tree buffers
-symmetrically. The following table budgets the arrivals against the mean
-(estimates).
+so the H-tree buffers are placed symmetrically. The plan budgeted 30 ps for
+the spread within a lane tree and 80 ps over all sinks. The figures measured
+on the routed levels at SS are given in the following table, with the
+records named as in section 11.2.
 
-=============================================  ===================
-Sinks                                          Arrival (ps)
-=============================================  ===================
-lane flops, within the lane tree               -15 to +15
-lane flops, with the tap spread added          -22 to +22
-spine flops                                    -15 to +15
-SRAM clock pins, 40 to 50 ps early, with taps  -58 to -32
-spread over all sinks                          80
-=============================================  ===================
+=======================================  =============  =======  =======
+Figure                                   Measured (ps)  Limit    Record
+=======================================  =============  =======  =======
+tap spread, flat timing                  4.8            15       top, 6
+tap spread, top's clock report           4.2            15       top, 4
+lane flops, routed lane alone            85.4                    lane, 5
+spread over all sinks, top's report      194.6          100      top, 4
+skew over both levels, flat timing       196.0          100      top, 6
+=======================================  =============  =======  =======
 
-The 20 ps left under the limit covers a lane tree that comes out wider than
-30 ps.
+The lane's flops spread over 54.6 ps at the tree step and 85.4 ps after
+routing, so the lane alone takes most of the skew limit. Extraction made the
+top's own part of the tree 27 ps faster than the router's estimate, to which
+the spine was padded, so the spine's flops and the hold SRAMs now arrive
+early against the lanes' flops. The rebuilt lane's tree trial spreads its
+flops over 53.7 ps on placement parasitics (an estimate).
 
 11.4 SRAM clock offset
 ----------------------
@@ -698,6 +744,13 @@ The write path loses the offset but needs only about 160 ps at SS (clock to
 output, wire and the derated setup) of the 920 ps left after the offset and
 the setup uncertainty. The read path, 240 ps from the SRAM clock with its
 derate, gains the offset.
+
+On the routed lane the banks lead their input registers by 40.9 to 49.5 ps
+at FF (run record *Lane routed to GDS*, section 5). On the routed top the
+hold SRAMs lead theirs by 25.4 to 34.9 ps at FF, which misses the offset,
+because the spine's tree was padded on the router's estimate and the
+extracted tree is faster (run record *Top on the routed lane's views*,
+section 4).
 
 11.5 Port registers
 -------------------
@@ -836,15 +889,14 @@ gate enable at the top, for example).
 14. Floorplan
 =============
 
-14.1 Area estimates
--------------------
+14.1 Size and area
+------------------
 
-The estimates count each flop as a scan flop (SDFHx1, 0.3645 um\ :sup:`2`)
-and each other cell at 0.08 um\ :sup:`2` (design review, finding R9). The
-trial synthesis at depths 8 and 16 replaces them before the die, the pins,
-the H-tree and the power grid are fixed. Utilization is placed standard-cell
-and macro area over core area at the start of placement. The estimates are
-given in the following table, with areas in um\ :sup:`2`.
+The plan sized the levels from estimates that count each flop as a scan flop
+(SDFHx1, 0.3645 um\ :sup:`2`) and each other cell at 0.08 um\ :sup:`2`
+(design review, finding R9). Utilization is placed standard-cell and macro
+area over core area at the start of placement. The estimates are given in
+the following table, with areas in um\ :sup:`2`.
 
 =========================  ============  ============  ============
 Item                       Lane, 8       Lane, 16      Spine
@@ -860,12 +912,31 @@ core at 54%                17,600        21,100
 =========================  ============  ============  ============
 
 The depth-16 column adds only the 5,120 extra queue flops and keeps the other
-cells as at depth 8. The block comes to about 110,000 cells and 36 SRAMs.
+cells as at depth 8. On these estimates the block came to about 110,000
+cells and 36 SRAMs.
 
-The trial synthesis run record gives the synthesized lane at depths 8 and 16,
-and its counts lie well above these estimates. ``QUEUE_DEPTH`` is 16
-(section 10). The outlines of sections 14.2 to 14.5 are derived from the
-estimates and must be derived again from the synthesized counts.
+Synthesis gave far more cells, because the queue entries map to more flops
+and the rest of the logic to many small cells. The counts are given in the
+following table, with the run record that gave each.
+
+=========================================  ======  ======  =======================================
+Netlist                                    Cells   Flops   Run record
+=========================================  ======  ======  =======================================
+lane, trial synthesis at depth 8           42,966  10,904  *Trial synthesis of the lane partition*
+lane, trial synthesis at depth 16          58,015  16,880  same
+lane, synthesis, queue control registered  68,059          *Bank queue head and accept timing*
+lane, routed, without fill and taps        79,595  18,347  *Lane routed to GDS*
+top's own logic, synthesis                 28,129          *First placement of both levels*
+=========================================  ======  ======  =======================================
+
+The routed lane holds 2,603 clock buffers and 11,895 repair buffers, and its
+cells take 19,114 um\ :sup:`2`, 59% of its core. The locked limits give a
+cells setting of 48,000 for the lane and 28,000 for the top. That setting is
+the size check's reference and not a plan, and the check accepts up to 1.5
+times it in the synthesized netlist. The lane's outline and the top's die
+were derived again from the built lane (sections 14.2 and 14.3). The
+synthesized size of the lane that is being rebuilt (readout pair select in
+eight copies) has no run record yet.
 
 14.2 Lane outline
 -----------------
@@ -941,23 +1012,26 @@ die is 439.128 x 366.930 um (5 + 192.024 + 45.080 + 192.024 + 5 across and
 14.4 Placement
 --------------
 
-The lanes are placed as in the following table, so that all port edges face
-the vertical arm. Origins are the lower-left corners of the placed outlines.
+The lanes are placed on the built die as in the following table, so that
+all port edges face the vertical arm. Origins are the lower-left corners of
+the placed outlines, in um, as the floorplan script computes them from the
+die, the ring and the lane's outline.
 
-=====  ==========  ===========  ==========  =========  ===========
-Lane   Quadrant    Orientation  Origin      Port edge  Clock pin
-=====  ==========  ===========  ==========  =========  ===========
-0      northwest   R0           (5, 143)    x = 145    (145, 206)
-1      northeast   MY           (190, 143)  x = 190    (190, 206)
-2      southwest   MX           (5, 5)      x = 145    (145, 68)
-3      southeast   R180         (190, 5)    x = 190    (190, 68)
-=====  ==========  ===========  ==========  =========  ===========
+=====  =========  ===========  ==================  ===========  ==================
+Lane   Quadrant   Orientation  Origin              Port edge    Clock pin
+=====  =========  ===========  ==================  ===========  ==================
+0      northwest  R0           (5, 189.400)        x = 197.024  (197.024, 275.665)
+1      northeast  MY           (242.104, 189.400)  x = 242.104  (242.104, 275.665)
+2      southwest  MX           (5, 5)              x = 197.024  (197.024, 91.265)
+3      southeast  R180         (242.104, 5)        x = 242.104  (242.104, 91.265)
+=====  =========  ===========  ==================  ===========  ==================
 
-The hold SRAMs stand in two columns of two at the centre of the arm, from
-53 um to 221 um in height, with their pins facing the arm's middle. The
-``re_`` input registers and the configuration parser sit at the north end of
-the arm below the ``re_`` pins, and the ACK unit, canceller and residual port
-at the south end above the ``ack_`` and ``res_`` pins. The LLR spine registers
+The hold SRAMs stand in two columns of two at the centre of the arm, one
+SRAM on each side of the channel (93.5 to 177.5 um and 189.4 to 273.4 um in
+height), with their pins facing the arm's middle. The ``re_`` input
+registers and the configuration parser sit at the north end of the arm below
+the ``re_`` pins, and the ACK unit, canceller and residual port at the south
+end above the ``ack_`` and ``res_`` pins. The LLR spine registers
 stand at the arm's ends beside each lane's link pins, and the port registers
 in the east ring. The links run from the lanes' port edges east over the
 eastern lanes on M6.
@@ -1019,7 +1093,9 @@ one lane, banks and logic                                   about 39 mW
 
 The macros alone draw about 0.85 W/mm\ :sup:`2` over the die. A lane draws
 about 2.2 W/mm\ :sup:`2` over its outline, because the four lanes hold 87% of
-the logic cells.
+the logic cells. These densities rest on the planned die of 0.092
+mm\ :sup:`2`. Over the built die of 0.161 mm\ :sup:`2` (section 14.3) the
+macros draw about 0.48 W/mm\ :sup:`2`.
 
 15.2 Grid
 ---------
@@ -1050,7 +1126,7 @@ lane   0.5%   M5 pins and straps, M2 and M1 rails     0.2%
 total  3.0%
 =====  =====  ======================================  =====================
 
-The lane's path is short, with straps a few microns apart over 140 x 126 um
+The lane's path is short, with straps a few microns apart over the lane
 and fed at each strap. Its drop is therefore small wherever the lane is
 placed. The top carries the whole block's current from bumps 50 um apart
 through M9, M8 and the via stacks, which is the larger share. The top's
@@ -1058,6 +1134,14 @@ estimate of 3.4% treats each bump as one point. Feeding along the M9 straps
 and placing bumps over the SRAM columns and bank rows is expected to bring it
 under 2.5%, and the sign-off IR check at each level measures it (design
 review, finding R12).
+
+On the routed top the sign-off IR check passes with the 84 feed points of
+each rail from the bump list (run record *Top on the routed lane's views*,
+section 5). The lane's sign-off IR check has not run, because the workload
+fails on the routed lane's netlist. The flow's own supply analysis, which
+feeds the grid differently from the sign-off check, read 0.80% and 0.73% on
+the routed lane's two rails (run record *Lane routed to GDS*, section 5),
+above the lane's share, and 11.54% and 5.03% on the routed top.
 
 16. Verification and sign-off
 =============================
@@ -1229,14 +1313,19 @@ mid-operation and the link's timing.
 -------------
 
 The sign-off command runs on ``signoff/aic_lane.toml`` and then on
-``signoff/aic.toml``. CI runs it with ``--only lock,design,bench`` and with
-``--early`` on both levels. The project's scripts cover flat timing over both
-levels at SS and FF, the insertion delay, skew and tap spread, the
-hold-buffer and SLVT shares, the channel width and utilization, a scan shift
-simulation through all chains, and a four-state reset simulation. These need
-a layout and have not run. The status of each is kept in the design review
-and the run records.
+``signoff/aic.toml``. CI runs it with ``--only
+lock,design,bench,coverage,mutants`` and with ``--early`` on both levels.
+The project's scripts cover flat timing over both levels at SS and FF, the
+insertion delay, skew and tap spread, the hold-buffer and SLVT shares, the
+channel width and utilization, a scan shift simulation through all chains,
+and a four-state reset simulation. ``make signoff`` runs the command and
+these scripts on the routed levels.
 
+Both levels have had a full sign-off run, and the project's scripts have
+run on the routed databases, but neither level is signed off (run records *Lane routed to
+GDS*, section 7, and *Top on the routed lane's views*, sections 5 and 6).
+Flat timing at FF in the shift mode did not finish. Each miss stands in the
+pending list of the sign-off configuration with its figure and cause.
 
 16.4 Mutant survivors
 ---------------------

@@ -82,5 +82,6 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 40 -congestion_report_ite
 # ----------------------------------------------------------------------------
 export POST_FINAL_REPORT_TCL  = $(AIC_SCRIPTS)/top_final.tcl
 
-# The placed lane has no layout yet, so its cell stays empty in the GDS.
+# The lane stays an empty cell in the top's GDS. make views merges the
+# lane's own layout into it.
 export GDS_ALLOW_EMPTY        = fakeram.*|aic_lane

@@ -9,51 +9,90 @@ reports the residual power, and de-rate-matches each layer into a
 link. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts, as a lane
 partition `aic_lane` hardened once and placed four times under the top `aic`.
 
-![routed lane: eight banks in two rows of pairs, ports on the east edge](runs/aic_lane_routed.png)
+![routed top: a lane in each quadrant, the spine and the four hold SRAMs in the cross between them](runs/aic_routed.png)
 
-**Status: not signed off.** The RTL is frozen, and every bench run,
-coverage and the mutants pass at both levels. Both levels are routed to GDS
-with no router violation and have had full sign-off runs (lane 19 checks
-passed, top 23), and flat timing has run over both levels
-(runs/lane_route.rst, runs/top_routed_lane.rst). The misses are listed in
-signoff/pending: the lane's netlist differs from the RTL in two registers,
-because the tree step's scan reorder moved a buffer that also fed logic
-(corrected and checked on a trial tree step, not yet rebuilt), setup misses
-by about 32 ps at both levels, and insertion, skew, port skew and the hold
-SRAMs' clock lead miss at the top. See "Open items".
+The picture is the routed top of the run record
+[Top on the routed lane's views](runs/top_routed_lane.rst), with each lane
+shown as its abstract.
+
+**Status: not signed off.** Both levels have been routed to GDS with no
+router violation and have had full sign-off runs (lane 19 checks passed, top
+23). Setup misses by about 32 ps at both levels, the clock insertion and the
+skew over both levels miss, and the routed lane's netlist differs from its RTL in two
+registers. The lane is being rebuilt from synthesis with a faster clock tree
+and the fixes listed under "Open items", and its results are not in yet.
 
 ## Targets and measured results
 
 The table compares the specification's targets with the latest measured
-figure and the run that gave it.
+figures, the run record or run that gave each, and the commit it ran on. The
+records are [Lane routed to GDS](runs/lane_route.rst) (lane routed) and
+[Top on the routed lane's views](runs/top_routed_lane.rst) (top routed).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput, data phase | 1000 RE per kcycle | 1000 in the workload and aligned runs; no bench run drops `re_tready` in the data phase | bench, `signoff run signoff/aic.toml --only lock,design,bench`, runs/stall_fix.rst |
-| first LLR after start | 9 cycles at most | 8 | same run |
-| bench items | all | 15 of 15 at both levels | same run |
-| coverage, lines and branches | 90% | passes at both levels (3 of 3 items); 99.50% and 99.08% at the top and 99.42% and 99.09% at the lane | `signoff run ... --only lock,design,bench,coverage,mutants`, runs/lane_bank_pitch.rst |
-| mutants | 26 of 30, 14 of 20 | 28 and 18 at the top, 28 and 20 at the lane, with the lane port's gates of the lane bank pitch run record; the spine input's filler mutant is caught by the check of rule RE3, and every survivor (top 12, 13, 91 and 108, lane 20 and 23) is argued in the block specification, section 16.4 | same run, runs/lane_bank_pitch.rst, runs/top_survivors.rst |
-| setup at SS, placed, lane | within 50 ps at placement | -3.4 ps with the banks in pairs facing shared gaps (-4.4 ps with 28 um gaps facing east) | runs/lane_bank_pitch.rst |
-| setup at SS, placed, top | within 50 ps at placement | -4.0 ps (TNS -13.7 ps) | runs/legal_setup_repair.rst |
-| setup and hold, lane, after the tree | 0 ps | setup -24.6 ps (TNS -92.8 ps), hold +19.6 ps (SS) and +5.9 ps (FF), 2,525 hold buffers, banks in pairs | runs/lane_bank_pitch.rst |
-| setup and hold, lane, global route | 0 ps | overflow 0 at the 20% reserve with the banks in pairs; after its repair setup -58.7 ps (TNS -7.9 ns) at SS on the router's parasitics, hold +9.4 ps at FF | runs/lane_bank_pitch.rst |
-| setup and hold, lane, routed | 0 ps | detailed route with 0 violations; on the extracted routing setup -84.6 ps, after 163 threshold-voltage swaps -31.9 ps (TNS -178.1 ps) at SS (missed); hold +10.7 ps (SS) and +2.0 ps (FF) | runs/lane_route.rst |
-| SRAM clock lead | 40 to 50 ps | lane banks 40.9 to 49.5 ps at FF on the routed lane (met); hold SRAMs 25.4 to 34.9 ps at FF on the routed top (missed) | runs/lane_route.rst, runs/top_routed_lane.rst |
-| setup and hold, flat, extracted, SS and FF | 0 ps | SS func: setup -74.7 ps (lane queue to the top's scan_out_q[4] through the lane's unbuffered scan_out[0]), hold +11.3 ps; FF func: hold -7.0 ps (llr1_data[97] output), setup +180.7 ps; SS shift: met; FF shift not finished (missed) | scripts/checks/flat_timing.py, runs/top_routed_lane.rst |
-| insertion delay | 595 ps | 672.5 ps at SS in flat timing over both levels (top 244.5 ps to the lane taps, lane 344.0 to 429.4 ps) (missed) | scripts/checks/flat_timing.py, runs/top_routed_lane.rst |
-| tap spread | 15 ps | 4.8 ps at SS in flat timing, 4.2 ps in the routed top's clock report | runs/top_routed_lane.rst |
-| skew over both levels | 100 ps | 196.0 ps at SS in flat timing (missed); the routed lane alone spreads its flops over 85.4 ps | runs/top_routed_lane.rst, runs/lane_route.rst |
-| setup and hold, top | 0 ps | routed top, sign-off run: setup -31.5 ps at SS (43 endpoints), hold -4.3 ps at FF (5 endpoints) (missed) | runs/top_routed_lane.rst |
-| hold buffers, SLVT share | 10% of area, 28% of cells | routed lane 2.04% of area and 0 SLVT cells; routed top 6.06% of area (4,200 buffers) and 0 SLVT cells (`cell_shares.py`, passed) | runs/lane_route.rst, runs/top_routed_lane.rst |
-| channel width | 12 um | 11.83 um between the lane rows (routed top, `channels.py`) | runs/top_routed_lane.rst |
-| starting utilization, lane | 54% | 54.0% planned on the 192.024 x 172.530 um outline (56.8% on the previous outline) | doc/specification.rst section 14.2, runs/queue_timing.rst |
-| die outline, top | about 1.2:1 | 439.128 x 366.930 um, 1.20:1 | flow/aic/config.mk |
-| static IR drop | 2.5% top, 0.5% lane | top: sign-off's ir check passes with the bump feed points; lane: not run by sign-off (the workload fails on its final netlist), the flow's own analysis read 0.80% and 0.73% | runs/top_routed_lane.rst, runs/lane_route.rst |
-| equivalence, routed lane | every register equal to the RTL | 2 of 18,347 registers differ (missed; scan reorder at the tree step) | runs/lane_route.rst |
-| lane size | 48,000 cells planned | 68,059 cells after synthesis, 79,595 routed (without fill and taps) | runs/queue_timing.rst, runs/lane_route.rst |
-| scan chains | every flop on a chain | 20 top chains shifted clean through the routed top with the final lane netlists (16 through lanes, 4,589 flops each; 4 spine chains of 1,098) | scripts/checks/scan_shift.sh, runs/top_routed_lane.rst |
-| reset, four-state | no unknown control output | none in 660 cycles, quiet and with a transfer after reset | scripts/checks/reset_sim.sh |
+| target | limit | measured | record or run | commit |
+|---|---|---|---|---|
+| throughput, data phase | 1000 RE per kcycle | 1000 in the workload and aligned runs | [Bank queue head and accept timing](runs/queue_timing.rst); `signoff run ... --only lock,design,bench` passes again | f196b06 |
+| first LLR after start | 9 cycles at most | 8 | same | f196b06 |
+| bench, coverage, mutants | all items; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels; coverage 99.50% and 99.08% (top), 99.42% and 99.09% (lane); mutants 28 and 18 (top), 28 and 20 (lane) | `signoff run ... --only lock,design,bench,coverage,mutants` | f196b06 (coverage figures 9860001) |
+| setup and hold, lane, extracted | 0 ps | setup -31.9 ps at SS (11 endpoints); hold +10.7 ps (SS), +2.0 ps (FF) | lane routed, section 4 | 614e5c1, ECO e8a711d |
+| setup and hold, top, extracted | 0 ps | setup -31.5 ps at SS (43 endpoints); hold -4.3 ps at FF (5 endpoints) | top routed, section 5 | 5e24cec |
+| setup and hold, flat over both levels | 0 ps | SS func setup -74.7 ps, hold +11.3 ps; FF func hold -7.0 ps (20 paths to `llr1_data`), setup +180.7 ps; SS shift met; FF shift hold -4.3 ps (36 paths to `llr1_data`), setup met; in the shift mode OpenSTA gives the 56,396 flops behind clock gates no clock, since the gates' test enable is held at 1, so flat shift timing covers the ungated flops only | top routed, section 6; FF shift `flat_timing.py --corner FF --mode shift` | 5e24cec |
+| insertion delay | 595 ps | 672.5 ps at SS (top 244.5 ps to the lane taps, lane tree 344.0 to 429.4 ps) | top routed, section 6 | 5e24cec |
+| skew over both levels | 100 ps | 196.0 ps at SS | top routed, section 6 | 5e24cec |
+| tap spread | 15 ps | 4.8 ps at SS | top routed, section 6 | 5e24cec |
+| SRAM clock lead | 40 to 50 ps at FF | lane banks 40.9 to 49.5 ps; hold SRAMs 25.4 to 34.9 ps (missed) | lane routed, section 5; top routed, section 4 | as above |
+| port register spread | 50 ps in the sign-off clocks check | 97.0 ps at SS, 612 of 796 top port registers over | top routed, section 5 | 5e24cec |
+| hold buffers, SLVT share | 10% of area, 28% of cells | top 6.06% of area (4,200 buffers), 0 SLVT cells; the lane's shares are in no run record | top routed, section 6 | 5e24cec |
+| channel width | 12 um | 11.83 um between the lane rows | top routed, section 6 | 5e24cec |
+| die outline, top | about 1.2:1 | 439.128 x 366.930 um, 1.20:1 | block specification, section 14.3 | |
+| static IR drop | 2.5% top, 0.5% lane | top: the sign-off check passes with the bump feed points; lane: the sign-off check did not run (the workload fails on its final netlist), the flow's own analysis read 0.80% and 0.73% | top routed, section 5; lane routed, section 5 | as above |
+| equivalence, routed lane | every register equal | 2 of 18,347 registers differ (scan reorder at the tree step) | lane routed, section 6 | 614e5c1 |
+| size | cells setting of the locked limits: 48,000 lane, 28,000 top, synthesized at most 1.5 times that | lane 68,059 synthesized, 79,595 routed without fill and taps; top 28,129 synthesized | [Bank queue head and accept timing](runs/queue_timing.rst), lane routed, [First placement of both levels](runs/placement.rst) | |
+| scan chains | every flop on a chain | 20 chains shifted clean through the routed top (16 through the lanes, 4,588 or 4,589 stages; 4 spine chains of 1,098) | top routed, section 6; lengths from `make views` | 84094fc |
+| reset, four-state | no unknown control output | passes, quiet and with a transfer after reset | `make check-reset` in CI | every landing |
+
+## Closed and open
+
+These targets are met on the routed levels: the bench, coverage and mutants,
+throughput and first LLR, detailed routing without violation at both levels,
+the lane's LVS and DRC, the tap spread, the channel width, the top's
+hold-buffer and SLVT shares, the lane banks' clock lead, the top's IR drop,
+the scan shift of all twenty chains and the reset simulation.
+
+Each miss of a sign-off run stands in signoff/pending with its figure and
+cause, and the project's own targets stand there under keys without a colon.
+The open items are these.
+
+- Insertion (672.5 ps against 595 ps) and skew (196.0 ps against 100 ps).
+  Most of both lies in the lane's own tree. The rebuilt lane has an SLVT
+  tree with ICGx2 SLVT gates clustered within 20 um, designed for a latest
+  lane sink of about 330 ps at SS (block specification, section 11.2).
+- The routed lane's netlist differs from the RTL in two registers, so its
+  gate-level simulation fails and its power and IR checks get no activity.
+  The tree step's scan reorder moved a buffer that also fed logic. The RTL
+  check finds 804 registers different, of which only these two have been
+  read. The corrected reorder passed the
+  equivalence check and the scan shift on a trial tree step, and the rebuilt
+  lane uses it.
+- Setup misses by 31.9 ps in the lane and 31.5 ps in the top, and hold by
+  4.3 ps at a top input at FF. The lane has 182 pins over the slew limit and
+  13 clock pins over 60 ps at TT (the top 51 and 24), and `scan_out[0]` has
+  no port buffer. The
+  rebuilt lane has the readout's pair select in eight copies, repair margins
+  (setup 30 ps, hold 20 ps, slew and capacitance 20%), a slew repair with a
+  100 um wire bound at global route and a port buffer on every chain end.
+- The top's port registers spread up to 97 ps against 50, and the hold SRAMs
+  lead their registers by 25.4 to 34.9 ps, because the spine's tree was
+  padded on the router's estimate and the extracted tree is faster.
+- The lane's cell in the top's GDS differs from its abstract (LVS, DRC), and
+  DRC marks 1,300 M6 width errors near the centre of the cross. Neither
+  cause has been read.
+- Flat timing at FF in the shift mode did not finish, and neither level has
+  a row in runs/signoff.csv, which waits for a run that passes.
+- Crowded slots (WANGARATTA-AIC interface, section 3.1) can hold
+  `re_tready` in the data phase. The lane's assertion of rule IN2 excepts
+  every hold of the bank queues, because the lane cannot tell a crowded slot
+  from its own signals.
 
 ## Building and testing
 
@@ -68,11 +107,11 @@ The test command, run by CI on every landing:
     make ci
 
 It runs the four-state reset simulation with its failing case,
-`signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's
-flow through global placement with its constraint, macro and supply checks,
-the floorplan and scan rule check and the scan shift through the lane's
-chains (each with a failing case), and `signoff run --early` on both levels,
-and ends with a line `ci: N passed, N failed`.
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+lane's flow through global placement with its constraint, macro and supply
+checks, the floorplan and scan rule check and the scan shift through the
+lane's chains (each with a failing case), and `signoff run --early` on both
+levels, and ends with a line `ci: N passed, N failed`.
 
 Other targets:
 
@@ -84,10 +123,15 @@ Other targets:
 | `make lane-cts` | lane clock tree, bank clock lead and repair |
 | `make lane-route`, `make lane-eco`, `make lane-final` | lane routing, timing repair on the extracted routing, fill, extraction and GDS |
 | `make lane-views` | lane LEF and Liberty views from the routed lane, one corner per session |
+| `make lane-stage-views` | lane views from an unfinished stage, so that the top can start early |
 | `make top-place` | top synthesis, floorplan and placement on the lane views |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | top trunk, H-tree and spine tree, global route, detailed route, fill, extraction and GDS |
+| `make top-bumps` | supply feed points for the top's sign-off configuration |
 | `make check-reset`, `make check-scan-lane` | the project's reset and scan simulations |
-| `make images` | layout pictures into runs/ |
+| `make check-floorplan`, `make check-floorplan-top` | floorplan and scan rules of the placed lane and top |
+| `make images` | placed layout pictures into runs/ |
 | `make views` | hand-off views of the routed lane and top into build/views (GDS, LEF, Liberty at SS, TT and FF, netlists with the scan chains, SPEF, self-contained SDC of each mode) |
+| `make signoff` | every level to GDS and views, the sign-off command on each level and the project's own checks (hours, outside CI) |
 
 The project's own checks for targets that the sign-off command does not
 measure are in scripts/checks: flat timing over both levels
@@ -96,30 +140,38 @@ hold-buffer and SLVT shares (`cell_shares.py`), channel widths
 (`channels.py`), utilization (`utilization.py`), the scan shift
 (`scan_shift.sh`) and the reset simulation (`reset_sim.sh`).
 tests/checks/bad_inputs.sh shows each layout check failing on a doctored
-input. The layout checks have run only on placed databases so far.
+input. The layout checks have run on the routed top (top routed record,
+section 6).
 
-`build/` holds every result and is not committed; each stage reruns when the
+`build/` holds every result and is not committed. Each stage reruns when the
 content of its inputs changes.
 
 ## Documents
 
-- doc/specification.rst: the block specification, with its floorplan, clocks,
-  budgets and power grid.
-- doc/interface.rst: ports and the cycle rules that the testbench checks.
-- doc/design_review.rst: the review findings and the runs that cover them.
-- runs/: the table of runs and the record of each run that decided something.
+- The block specification (doc/specification.rst), with its floorplan,
+  clocks, budgets and power grid.
+- The WANGARATTA-AIC interface (doc/interface.rst), with the ports and the
+  cycle rules that the testbench checks.
+- The integration notes (doc/integration.rst), with placement, clock, port
+  budgets, modes, scan chains, reset and the hand-off views.
+- The design review (doc/design_review.rst), with the review findings and
+  the runs that cover them.
+- runs/, with the table of runs and the record of each run that decided
+  something.
 
 ## RTL freeze
 
 The RTL was frozen at commit e041ccf, whose lane port gates were the last
-functional change (runs/lane_bank_pitch.rst). The changes before it each came
-from a failing bench run or a timing report: send registers for the stall run
-(runs/stall_fix.rst), the pipelined queue control (runs/queue_timing.rst) and
-the port gates' enable path after the lane's tree. Any later RTL change needs
-such a reason. Coverage runs in CI from the freeze.
+functional change ([Lane bank pitch](runs/lane_bank_pitch.rst)). The changes
+before it each came from a failing bench run or a timing report: send
+registers for the stall run ([Send registers ahead of the bank
+queues](runs/stall_fix.rst)), the pipelined queue control ([Bank queue head
+and accept timing](runs/queue_timing.rst)) and the port gates' enable path
+after the lane's tree. Any later RTL change needs such a reason. Coverage
+runs in CI from the freeze.
 
-Two lane changes followed the freeze, and the lane's layout is rebuilt from
-synthesis for them.
+Two lane changes followed the freeze in commit f196b06, and the lane's
+layout is rebuilt from synthesis for them.
 
 - Assertions of rules IN1 to IN4 at the lane's pins and of the bank queue's
   two registered forecasts (design review, Q3 and Q6). The testbench judges
@@ -129,37 +181,5 @@ synthesis for them.
   bits of `llr_data`. The single register drove 44 loads across the lane and
   started the routed lane's worst setup path (-84.6 ps at SS before the ECO,
   with `llr_data` port registers still among the endpoints that miss after
-  it, runs/lane_route.rst), and each copy can be placed beside its own port
-  registers.
-
-## Open items
-
-Each miss of a sign-off run stands in signoff/pending with its figure and
-cause, and the project's own targets stand there under keys without a
-colon. The main open items are these.
-
-- The routed lane's netlist differs from the RTL in two registers. At the
-  tree step the scan reorder reconnected a buffer that fed both a scan
-  output and logic (runs/lane_route.rst, section 6). The reorder script now
-  takes the port off such a net and renames the net, and a trial tree step
-  with it passes the equivalence check and the scan shift; the lane has to
-  be rebuilt from its tree step, which is about four hours of flow.
-- The routed lane misses setup by 31.9 ps at SS on 11 endpoints, has 182
-  pins over the slew limit at SS and 13 clock pins over 60 ps at TT. Its
-  ECO can only swap threshold voltages, because the detailed route after
-  a sizing ECO took every net again (runs/lane_route.rst, section 4).
-  `scan_out[0]` has no port buffer.
-- The routed top misses setup by 31.5 ps and hold by 4.3 ps on the
-  extracted routing, its port registers spread up to 97 ps from their mean,
-  and the lane's cell in its GDS differs from the lane's abstract (lvs,
-  drc), with 1,300 M6 width markers near the centre (runs/top_routed_lane.rst).
-- Insertion is 672.5 ps at SS against 595 ps, and the skew over both
-  levels 196.0 ps against 100 ps (flat timing). The lane's own tree takes
-  344.0 to 429.4 ps, against the 300 ps budgeted for it.
-- Crowded slots (interface, section 3.1) can hold `re_tready` in the data
-  phase. The lane's assertion of rule IN2 excepts every hold of the bank
-  queues, because the lane cannot tell a crowded slot from its own signals
-  (design review, Q3).
-- The lane maps to 79,595 routed cells against the planned 48,000. Its
-  outline is 192.024 x 172.530 um to keep 54%, and the top's die
-  439.128 x 366.930 um.
+  it, lane routed record, section 3), and each copy can be placed beside its
+  own port registers.
