@@ -57,7 +57,8 @@ D      as C, gates clustered within 20 um               247.8     272.1     301.
 
 Trials C and D took 2,713 SLVT buffers (2,541 of them BUFx16f), against
 2,618 LVT BUFx12 in A, about 3.4% of the lane's cells. Before the gate
-balance, C and D reached 237.5 to 294.9 and 238.8 to 299.7 ps.
+balance, A reached 305.6 to 379.9 ps, C 237.5 to 294.9 ps and D 238.8 to
+299.7 ps.
 
 The flow takes D. Its spread is 12.7 ps wider than C's in the estimate,
 but its leaf nets to the gates are short, so that a detour like bank 2's
