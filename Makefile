@@ -109,7 +109,9 @@ $(LANE)/floorplan.done: $(LANE)/synth.done $(LANE)/floorplan.key
 # over the free area with a real cell density near 0.50.
 LANE_PLACE_VARS = PLACE_DENSITY=0.58 CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=1
 
-# Repair margins, read by every repair from placement to global route.
+# Repair margins. The flow's placement stages drop the setup and hold
+# margins and keep the slew and capacitance margins; the tree step and
+# global route take all four.
 # Setup: the routed lane of the lane routed record lost 21 ps from placement
 # to the tree and 26 ps from global route to extraction, with repair to 0.
 # Hold: the same lane lost 8 ps from the tree's 10 ps margin to the routed

@@ -71,8 +71,21 @@ judged only after routing.
 With the SLVT trees the bank hang, which takes one BUFx6f LVT from a tap of
 the ungated tree, left five of eight banks more than 5 ps off the 45 ps
 lead at FF in C and D (25.6 to 49.9 ps in D), since the faster tree has
-fewer taps in the window. A follow-up trial on D's database gives the hang
-a choice of five buffers of different delay (section 5).
+fewer taps in the window. Two follow-up trials on D's database tried to
+close the gap:
+
+- The hang with a choice of five buffers (BUFx6f and BUFx4f in LVT and
+  RVT, BUFx3 RVT) brought banks 6 and 7 to 45.0 and 46.0 ps, and left
+  banks 0 to 5 at 25.6 to 38.4 ps with the slowest buffer, since their
+  leads were short, not long.
+- On the rebuilt lane's tree step (banks at 14.0 to 49.7 ps at FF), a hang
+  from the nearest tap of each 6 ps band of arrival in the window moved
+  bank 0 from 14.0 to 23.2 ps and found no better tap for banks 1 to 3.
+  The trial was stopped, and the script was not taken into the flow.
+
+The taps near banks 0 to 4 arrive too late for a lead of 45 ps through one
+buffer and the wire from a farther tap. A bank branch of its own from an
+earlier net of the tree is the next step.
 
 5. Open
 =======
