@@ -248,8 +248,22 @@ top-place: $(TOP)/place.done
 $(TOP)/synth.key: FORCE
 	$(call update_key,$@,$(TOP_INPUTS),$(DONT_USE) $(FLOW_HOME))
 
+# Repair margins of the top, from its run on the routed lane's views, global
+# route against extraction. Setup: the worst path (beat_data to entry_lane)
+# lost 36.7 ps on its data path, so 40 ps. Hold: the worst path lost 2.7 ps
+# of data, the clock fit of top_rc.tcl leaves the ring branches up to 11 ps
+# off at the fast corner, flat timing reads hold 4 to 6 ps worse than each
+# level alone, and the final report read 4.4 ps worse than sign-off, so
+# 2.7 + 11 + 6 + 4.4, or 25 ps.
+TOP_REPAIR_VARS = SETUP_SLACK_MARGIN=40 HOLD_SLACK_MARGIN=25
+
+# Slew and capacitance margins of the repair at global route. The 51 pins
+# over the slew limit after detailed route read 0.9 to 2.1 times less on
+# the global route (1.27 in the median), and 40% takes in 39 of them.
+TOP_GRT_VARS = $(TOP_REPAIR_VARS) SLEW_MARGIN=40 CAP_MARGIN=20
+
 $(TOP)/floorplan.key: FORCE
-	$(call update_key,$@,$(TOP_INPUTS) $(call hooks,top) $(ROOT)/flow/scripts/top_rc.tcl,$(DONT_USE) $(FLOW_HOME))
+	$(call update_key,$@,$(TOP_INPUTS) $(call hooks,top) $(ROOT)/flow/scripts/top_rc.tcl,$(DONT_USE) $(FLOW_HOME) $(TOP_REPAIR_VARS))
 
 # Yosys takes the lane as a black box, so the netlist needs no lane views.
 $(TOP)/netlist.done: $(TOP)/synth.key
@@ -262,7 +276,7 @@ $(TOP)/synth.done: $(TOP)/netlist.done $(TOP_VIEWS)
 	touch $@
 
 $(TOP)/place.done: $(TOP)/synth.done $(TOP)/floorplan.key
-	$(call orfs,aic,base,do-floorplan do-place,AIC_LANE_VIEWS=$(AIC_LANE_VIEWS))
+	$(call orfs,aic,base,do-floorplan do-place,AIC_LANE_VIEWS=$(AIC_LANE_VIEWS) $(TOP_REPAIR_VARS))
 	touch $@
 
 top-cts: $(TOP)/cts.done
@@ -270,27 +284,38 @@ top-grt: $(TOP)/grt.done
 top-route: $(TOP)/route.done
 top-final: $(TOP)/final.done
 
-TOP_CTS_HOOKS   = $(addprefix $(ROOT)/flow/scripts/,htree_build.tcl htree_report.tcl top_cts.tcl)
-TOP_ROUTE_HOOKS = $(addprefix $(ROOT)/flow/scripts/,top_route.tcl htree_route.tcl htree_report.tcl)
+TOP_CTS_HOOKS   = $(addprefix $(ROOT)/flow/scripts/,htree_build.tcl htree_report.tcl top_cts.tcl top_rc.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(ROOT)/flow/scripts/,top_route.tcl htree_route.tcl htree_report.tcl top_rc.tcl)
 TOP_FINAL_HOOKS = $(addprefix $(ROOT)/flow/scripts/,htree_report.tcl top_final.tcl)
 
 $(TOP)/cts.key: FORCE
-	$(call update_key,$@,$(TOP_CTS_HOOKS),$(FLOW_HOME))
+	$(call update_key,$@,$(TOP_CTS_HOOKS),$(FLOW_HOME) $(TOP_REPAIR_VARS))
 
 $(TOP)/route.key: FORCE
-	$(call update_key,$@,$(TOP_ROUTE_HOOKS),$(FLOW_HOME))
+	$(call update_key,$@,$(TOP_ROUTE_HOOKS),$(FLOW_HOME) $(TOP_GRT_VARS))
 
 $(TOP)/final.key: FORCE
 	$(call update_key,$@,$(TOP_FINAL_HOOKS),$(FLOW_HOME))
 
-$(TOP)/cts.done: $(TOP)/place.done $(TOP)/cts.key
-	$(call orfs,aic,base,do-cts,AIC_LANE_VIEWS=$(AIC_LANE_VIEWS))
+# Mean clock arrival of the lane's flops, read from the routed database
+# beside its views, which the spine's tree is padded to
+AIC_LANE_RESULTS = $(abspath $(AIC_LANE_VIEWS)/../results)
+LANE_CLOCK       = $(TOP)/lane_clock.tcl
+
+$(LANE_CLOCK): $(TOP_VIEWS) $(ROOT)/flow/scripts/top_lane_clock.tcl $(ROOT)/flow/constraints/aic_lane.sdc
+	$(call orfs,aic,base,run,RUN_SCRIPT=$(ROOT)/flow/scripts/top_lane_clock.tcl RUN_LOG_NAME_STEM=lane_clock \
+	  AIC_LANE_VIEWS=$(AIC_LANE_VIEWS) AIC_LANE_RESULTS=$(AIC_LANE_RESULTS) \
+	  AIC_LANE_SDC=$(ROOT)/flow/constraints/aic_lane.sdc AIC_LANE_CLOCK=$@.new)
+	mv $@.new $@
+
+$(TOP)/cts.done: $(TOP)/place.done $(TOP)/cts.key $(LANE_CLOCK)
+	$(call orfs,aic,base,do-cts,AIC_LANE_VIEWS=$(AIC_LANE_VIEWS) AIC_LANE_CLOCK=$(LANE_CLOCK) $(TOP_REPAIR_VARS))
 	touch $@
 
 # Global routing stands alone, so that overflow and timing can be judged
 # before detailed routing.
 $(TOP)/grt.done: $(TOP)/cts.done $(TOP)/route.key
-	$(call orfs,aic,base,do-5_1_grt,AIC_LANE_VIEWS=$(AIC_LANE_VIEWS))
+	$(call orfs,aic,base,do-5_1_grt,AIC_LANE_VIEWS=$(AIC_LANE_VIEWS) AIC_LANE_CLOCK=$(LANE_CLOCK) $(TOP_GRT_VARS))
 	touch $@
 
 $(TOP)/route.done: $(TOP)/grt.done

@@ -82,6 +82,9 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 40 -congestion_report_ite
 # ----------------------------------------------------------------------------
 export POST_FINAL_REPORT_TCL  = $(AIC_SCRIPTS)/top_final.tcl
 
-# The lane stays an empty cell in the top's GDS. make views merges the
-# lane's own layout into it.
-export GDS_ALLOW_EMPTY        = fakeram.*|aic_lane
+# The lane's cell is drawn from the GDS of the routed database that its
+# abstract and views were written from. Views of an unfinished lane have no
+# such GDS, and the merge then stops rather than leave the lane empty.
+AIC_LANE_GDS          ?= $(abspath $(AIC_LANE_VIEWS)/../results/6_final.gds)
+export ADDITIONAL_GDS  = $(AIC_LANE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

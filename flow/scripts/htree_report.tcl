@@ -75,6 +75,40 @@ proc sram_input_registers {inst} {
   return [lmap name [dict keys $found] {sta::find_pin $name/CLK}]
 }
 
+# Register clock pins below a clock net, through buffers and inverters.
+proc tree_clock_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] ne "INPUT"} continue
+      set inst   [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        lappend pins [sta::find_pin [$inst getName]/[[$pin getMTerm] getName]]
+      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# Register clock pins on the three ring branches, each with its ring.
+proc ring_clock_pins {} {
+  set found {}
+  foreach ring {east north south} {
+    set head [[ord::get_db_block] findInst htree_${ring}_0]
+    if {$head eq "NULL"} continue
+    foreach pin [tree_clock_pins [[$head findITerm Y] getNet]] {
+      dict set found $pin $ring
+    }
+  }
+  return $found
+}
+
 # Trunk and branch buffers, and the nets that they drive, with the clock
 # port's net.
 proc htree_drivers {} {
@@ -206,7 +240,10 @@ proc write_htree_report {path} {
   }
   puts $stream ""
 
+  # The lanes' flops at their mean from the routed lane where it was read,
+  # else at the midpoint of the view's paths
   set spine [spine_clock_pins]
+  set rings [ring_clock_pins]
   set lines {}
   foreach corner $corners {
     set times      [lmap pin $spine {clock_arrival $pin $corner}]
@@ -214,12 +251,30 @@ proc write_htree_report {path} {
     set lane_early [expr {$lane_pin + [lane_tree_path $corner min]}]
     set lane_late  [expr {$lane_pin + [lane_tree_path $corner max]}]
     set lane_flops [expr {($lane_early + $lane_late) / 2.0}]
+    if {[info exists ::lane_flop_arrival] && [dict exists $::lane_flop_arrival $corner]} {
+      set lane_flops [expr {$lane_pin + [dict get $::lane_flop_arrival $corner]}]
+    }
     set sram_times [lmap pin [macro_clock_pins fakeram_256x128] {clock_arrival $pin $corner}]
     set low  [tcl::mathfunc::min {*}$times $lane_early {*}$sram_times]
     set high [tcl::mathfunc::max {*}$times $lane_late {*}$sram_times]
-    dict set lines "spine flops, mean" $corner [format %.1f [mean $times]]
-    dict set lines "spine flops, earliest" $corner [format %.1f [tcl::mathfunc::min {*}$times]]
-    dict set lines "spine flops, latest" $corner [format %.1f [tcl::mathfunc::max {*}$times]]
+    dict set lines "top flops, mean" $corner [format %.1f [mean $times]]
+    dict set lines "top flops, earliest" $corner [format %.1f [tcl::mathfunc::min {*}$times]]
+    dict set lines "top flops, latest" $corner [format %.1f [tcl::mathfunc::max {*}$times]]
+    set core       {}
+    set ring_times {}
+    foreach pin $spine time $times {
+      if {[dict exists $rings $pin]} {
+        dict lappend ring_times [dict get $rings $pin] $time
+      } else {
+        lappend core $time
+      }
+    }
+    dict set lines "spine flops, mean" $corner [format %.1f [mean $core]]
+    foreach ring {east north south} {
+      if {[dict exists $ring_times $ring]} {
+        dict set lines "$ring ring flops, mean" $corner [format %.1f [mean [dict get $ring_times $ring]]]
+      }
+    }
     dict set lines "lane pins, mean" $corner [format %.1f $lane_pin]
     dict set lines "lane flops, mean" $corner [format %.1f $lane_flops]
     dict set lines "latest sink" $corner [format %.1f $high]

@@ -65,27 +65,6 @@ proc mean_arrival {pins corner} {
   return [mean [lmap pin $pins {clock_arrival $pin $corner}]]
 }
 
-# Register clock pins below a clock net, through buffers and inverters.
-proc tree_clock_pins {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} continue
-    foreach pin [$net getITerms] {
-      if {[$pin getIoType] ne "INPUT"} continue
-      set inst   [$pin getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        lappend pins [sta::find_pin [$inst getName]/[[$pin getMTerm] getName]]
-      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $pins
-}
-
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -153,10 +132,11 @@ update_arrivals
 # Lane target and spine wires
 # ----------------------------------------------------------------------------
 # The lanes' flops arrive at the clock pin plus the lane's own insertion,
-# which the timer leaves out at the pin. The spine aims at their mean, the
-# midpoint of the view's earliest and latest clock tree paths, taken while
-# the trunk and H-tree are estimated on M6 and M7.
-set lane_inside [expr {([lane_tree_path $corner min] + [lane_tree_path $corner max]) / 2.0}]
+# which the timer leaves out at the pin. The spine aims at their mean, read
+# from the routed lane, taken while the trunk and H-tree are estimated on M6
+# and M7.
+source $::env(AIC_LANE_CLOCK)
+set lane_inside [dict get $::lane_flop_arrival $corner]
 set lane_pins   [mean_arrival [macro_clock_pins aic_lane] $corner]
 set lane_flops  [expr {$lane_pins + $lane_inside}]
 set spine_entry [sta::find_pin htree_spine/A]
@@ -170,7 +150,7 @@ utl::info FLW 934 [format "Lane flops at %.1f ps at %s, %.1f ps inside the lane"
 # then reads later too, so the lanes' target moves by the same amount,
 # measured at the spine's entry.
 set spine_layers {M3 M4 M5}
-set_wire_rc -clock -layers $spine_layers
+clock_wire_rc $spine_layers
 update_arrivals
 set shift     [expr {[clock_arrival $spine_entry $corner] - $entry_htree}]
 set lane_goal [expr {$lane_flops + $shift}]
@@ -238,7 +218,13 @@ utl::info FLW 929 [format "Spine leaves padded with %d buffers, from %.1f to %.1
 # The spine's root is delayed until its flops arrive with the lanes' flops.
 # The pad buffers stand at the centre, ahead of one root buffer that feeds
 # the spine's tree and the SRAMs' clocks.
-set spine_pins [spine_clock_pins]
+set ring_pins  [ring_clock_pins]
+set spine_pins {}
+foreach pin [spine_clock_pins] {
+  if {![dict exists $ring_pins $pin]} {
+    lappend spine_pins $pin
+  }
+}
 set spine_root [$block findInst htree_spine]
 set root_net   [clock_net clk_root]
 set root       [odb::dbInst_create $block [$spine_root getMaster] htree_root]
@@ -260,6 +246,18 @@ lassign [pad_ahead [$root findITerm A] $leaf_master htree_pad [inst_centre $root
   [list mean_arrival $spine_pins $corner] 64] pads spine
 utl::info FLW 922 [format "Spine: %d pad buffers, flops at %.1f ps against %.1f ps at %s" \
   $pads $spine $lane_goal $corner]
+
+# The ring branches hang on the feed buffer, ahead of the spine's padding,
+# and the port registers on them came 60 to 80 ps before the spine's flops
+# after global route. Each branch is padded at the centre to the same goal.
+foreach ring {east north south} {
+  set head [$block findInst htree_${ring}_0]
+  set pins [dict keys [dict filter $ring_pins value $ring]]
+  lassign [pad_ahead [$head findITerm A] $leaf_master htree_${ring}_pad [inst_centre $head] $lane_goal \
+    [list mean_arrival $pins $corner] 24] pads ring_mean
+  utl::info FLW 952 [format "Ring %s: %d pad buffers, %d registers at %.1f ps against %.1f ps at %s" \
+    $ring $pads [llength $pins] $ring_mean $lane_goal $corner]
+}
 
 # ----------------------------------------------------------------------------
 # Hold SRAM clocks
@@ -300,7 +298,7 @@ dict for {sram driver} $drivers {
 }
 set sram_entry [sta::find_pin [$fanout getName]/A]
 set entry_spine [clock_arrival $sram_entry $hold_corner]
-set_wire_rc -clock -layers {M6 M7}
+clock_wire_rc {M6 M7}
 update_arrivals
 set sram_shift [expr {$entry_spine - [clock_arrival $sram_entry $hold_corner]}]
 utl::info FLW 946 [format "SRAM chains on M6 and M7: shared buffer %.1f ps earlier at %s" $sram_shift $hold_corner]
@@ -329,7 +327,7 @@ dict for {sram driver} $drivers {
   utl::info FLW 923 [format "%s: %d stages and %s, clock %.1f ps against %.1f ps at %s" \
     [$sram getName] $chain [lindex $best 0] [clock_arrival $pin $hold_corner] $goal $hold_corner]
 }
-set_wire_rc -clock -layers $spine_layers
+clock_wire_rc $spine_layers
 
 # Figures at both estimates. The lanes and the trunk read true on M6 and
 # M7, the spine on the spine's layers. Neither gives the SRAM leads, which
@@ -339,10 +337,10 @@ write_htree_report $::env(REPORTS_DIR)/4_htree_spine.rpt
 set spine_times [lmap pin $spine_pins {clock_arrival $pin $corner}]
 utl::info FLW 938 [format "Spine flops at %s, entry aligned: mean %.1f ps, latest %.1f ps, lanes' flops %.1f ps" $corner \
   [expr {[mean $spine_times] - $shift}] [expr {[tcl::mathfunc::max {*}$spine_times] - $shift}] $lane_flops]
-set_wire_rc -clock -layers {M6 M7}
+clock_wire_rc {M6 M7}
 update_arrivals
 write_htree_report $::env(REPORTS_DIR)/4_htree.rpt
-set_wire_rc -clock -layers $spine_layers
+clock_wire_rc $spine_layers
 
 # ----------------------------------------------------------------------------
 # Repair on the built tree
