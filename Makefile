@@ -147,10 +147,12 @@ $(LANE)/cts.key: FORCE
 # failing the stage.
 LANE_GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Repair after global route takes every hold miss and half of the setup
-# misses, to bound its time. The stage took 43 minutes on the routed lane
-# with a fifth of them.
-LANE_GRT_VARS = TNS_END_PERCENT=50
+# Repair after global route takes half of the setup misses, to bound its
+# time (the stage took 43 minutes on the routed lane with a fifth of them),
+# and repairs hold to 10 ps over the tree step's repair to 20. At 20 the
+# resizer's hold loop went 260 passes with its worst slack at -39.3 ps on
+# one scan input and no fall in TNS, and was stopped.
+LANE_GRT_VARS = TNS_END_PERCENT=50 HOLD_SLACK_MARGIN=10
 
 $(LANE)/route.key: FORCE
 	$(call update_key,$@,$(LANE_ROUTE_HOOKS),$(LANE_GRT_ARGS) $(LANE_GRT_VARS) $(LANE_REPAIR_VARS) $(FLOW_HOME))
@@ -166,7 +168,7 @@ $(LANE)/cts.done: $(LANE)/place.done $(LANE)/cts.key
 	touch $@
 
 $(LANE)/global_route.done: $(LANE)/cts.done $(LANE)/route.key
-	$(call orfs,aic_lane,base,do-5_1_grt,GLOBAL_ROUTE_ARGS="$(LANE_GRT_ARGS)" $(LANE_GRT_VARS) $(LANE_PLACE_VARS) $(LANE_REPAIR_VARS))
+	$(call orfs,aic_lane,base,do-5_1_grt,GLOBAL_ROUTE_ARGS="$(LANE_GRT_ARGS)" $(LANE_PLACE_VARS) $(LANE_REPAIR_VARS) $(LANE_GRT_VARS))
 	touch $@
 
 $(LANE)/route.done: $(LANE)/global_route.done
