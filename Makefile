@@ -147,12 +147,11 @@ $(LANE)/cts.key: FORCE
 # failing the stage.
 LANE_GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Repair after global route takes half of the setup misses, to bound its
-# time (the stage took 43 minutes on the routed lane with a fifth of them),
-# and repairs hold to 10 ps over the tree step's repair to 20. At 20 the
-# resizer's hold loop went 260 passes with its worst slack at -39.3 ps on
-# one scan input and no fall in TNS, and was stopped.
-LANE_GRT_VARS = TNS_END_PERCENT=50 HOLD_SLACK_MARGIN=10
+# Repair after global route runs in route_grt_repair.tcl in place of the
+# flow's. It takes half of the setup misses, to bound its time (the stage
+# took 43 minutes on the routed lane with a fifth of them), and repairs hold
+# to 10 ps over the tree step's repair to 20.
+LANE_GRT_VARS = SKIP_INCREMENTAL_REPAIR=1 TNS_END_PERCENT=50 HOLD_SLACK_MARGIN=10
 
 $(LANE)/route.key: FORCE
 	$(call update_key,$@,$(LANE_ROUTE_HOOKS),$(LANE_GRT_ARGS) $(LANE_GRT_VARS) $(LANE_REPAIR_VARS) $(FLOW_HOME))

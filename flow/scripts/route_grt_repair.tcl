@@ -1,27 +1,43 @@
 # ============================================================================
-# route_grt_repair.tcl : slew repair and lane report at global route
+# route_grt_repair.tcl : repair and lane report at global route
 # ============================================================================
+# The flow's own repair after global route is skipped (SKIP_INCREMENTAL_
+# REPAIR) and made here, for two reasons. Its timing repair sizes and moves
+# cells with no slew check, and the routed lane had 182 pins over the limit
+# at SS on long nets that no later step can buffer, so design repair bounds
+# wire length as well. And its hold repair has no pass limit: at a margin of
+# 20 ps it ran 260 passes with the worst slack at -39.3 ps on one scan input
+# and no fall in TNS.
 source [file join [file dirname [info script]] lane_report.tcl]
 
+set max_wire_um     100
+set hold_iterations 150
+
+proc reroute_changed {report} {
+  detailed_placement
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report.rpt
+  estimate_parasitics -global_routing
+}
+
 # ----------------------------------------------------------------------------
-# Slew
+# Slew, capacitance and wire length
 # ----------------------------------------------------------------------------
-# The flow's timing repair after global route sizes and moves cells with no
-# slew check, and the routed lane had 182 pins over the limit at SS, on long
-# nets that no later step can buffer. A last design repair with the margins
-# and a bound on wire length leaves no such net to the router.
-set max_wire_um 100
 global_route -start_incremental
-estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $max_wire_um -verbose
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+reroute_changed congestion_post_repair_design
+
+# ----------------------------------------------------------------------------
+# Setup and hold
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $hold_iterations -verbose
+reroute_changed congestion_post_repair_timing
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 report_lane_timing
