@@ -1,0 +1,73 @@
+======================
+Lane rebuilt from RTL
+======================
+
+1. Run
+======
+
+The lane was rebuilt from synthesis in a build folder of its own
+(``make lane-cts`` and on, eight threads) for every change that needs it:
+the assertions and the readout's pair-select copies (commit f196b06), the
+SLVT clock tree of the tree trials record, the repair margins, the scan
+port buffers and the repair at global route (commits d1dbed7 to 3199a4b).
+Figures are at SS unless FF is named. Those of the tree step and global
+route are estimates with placement and router parasitics.
+
+2. Synthesis and placement
+==========================
+
+Synthesis took 3 min 27 s and gave 67,979 cells (15,865.6 um2) with no SLVT
+cell, against 68,291 for the routed lane's RTL. Placement took 21 minutes
+and ended at -2.4 ps setup (TNS -2.9 ps) with the ideal clock. Each chain
+ends on its own port buffer, and the four chains hold 4,590, 4,590, 4,590
+and 4,591 flops.
+
+The flow's placement stages drop the setup and hold margins, so placement
+repaired setup to 0 ps (``repair_timing -repair_tns 100 -setup`` in the
+stage logs), and only the slew and capacitance margins of 20% applied there.
+
+3. Tree step
+============
+
+The tree step took 46 minutes. The tree, the gate balance and the bank hang
+gave the following arrivals, before and after the step's timing repair.
+
+=====================================  ================  ================
+Item                                   Before repair     After repair
+=====================================  ================  ================
+flops at SS, min to max (spread)       243.7 to 296.0    243.8 to 296.5
+                                       (52.3)            (52.6)
+flops at FF, min to max (spread)       160.2 to 195.7    160.3 to 196.1
+setup WNS (TNS) at SS                  -106.0 (-23.8 ns) +22.5 (0)
+hold WNS at SS / FF                    -105.9 / -86.1    -31.4 / -52.5
+=====================================  ================  ================
+
+The repair, at a setup margin of 30 ps and a hold margin of 20 ps, took all
+2,788 setup misses (1,645 cells to a faster threshold voltage, 119 sized up)
+and inserted 14,517 hold buffers for 14,397 endpoints, against 2,525 at the
+10 ps margin of the routed lane. The hold misses left are the lane port's
+``llr_credit`` input register (-52.5 ps at FF with the margin), whose clock
+arrives 30.8 ps after the port budget's reference register, and a few scan
+inputs.
+
+The bank hang left banks 0 to 4 leading their input registers by 14.0 to
+37.5 ps at FF, against 40 to 50 ps (section 4 of the tree trials record).
+
+4. Global route
+===============
+
+The first global route had no overflow (M2 54.2%, M3 55.5%, M4 40.0%, M5
+21.8% usage) and took 15 min 23 s. The flow's repair after it then ran its
+design repair (17 min, 559 buffers on 293 nets for 300 slew misses) and
+took 503 of 1,006 setup misses, and its hold repair ran 260 passes at a
+worst slack of -39.3 ps (with the margin) on
+``g_bank[2].u_bank.u_queue.combine_data[12]`` SI, with TNS flat at -144.7
+ps for the last 260 passes. It was stopped. The repair now runs in the
+route hook with a hold pass limit and a hold margin of 10 ps, and the stage
+was run again.
+
+5. Open
+=======
+
+The second global route, detailed route, ECO, extraction and sign-off of
+the rebuilt lane had not finished when this record was written.
