@@ -46,7 +46,7 @@ eco_lane_vt,e8a711d,aic_lane,ECO (163 threshold-voltage swaps) and final; extrac
 grt_top_stand_in_close,5e24cec,aic,global route (stand-in views of the lane's clock tree),-0.0175,-0.339,0.0154,0,,,,top_stand_in_close.rst
 grt_top_routed_lane,5e24cec,aic,global route (views of the routed lane before its ECO),0.0002,0.0,0.0185,0,,,,top_routed_lane.rst
 route_top_routed_lane,5e24cec,aic,detailed route and final (views of the routed lane); extracted,-0.0315,-0.2909,-0.0043,,0,143445,,top_routed_lane.rst
-tree_trial_a,614e5c1,aic_lane,tree trial (LVT BUFx12 tree, no repair; flops 325.3-379.9 ps at SS),,,,,,,,lane_tree_trial.rst
+tree_trial_a,614e5c1,aic_lane,tree trial (LVT BUFx12 tree and no repair; flops 325.3-379.9 ps at SS),,,,,,,,lane_tree_trial.rst
 tree_trial_c,614e5c1,aic_lane,tree trial (SLVT BUFx8/x12/x16f tree and ICGx2 SLVT gates; flops 253.9-294.9 ps at SS),,,,,,,,lane_tree_trial.rst
 tree_trial_d,614e5c1,aic_lane,tree trial (as C with gates clustered within 20 um; flops 247.8-301.5 ps at SS),,,,,,,,lane_tree_trial.rst
 rebuild_place_lane,d1dbed7,aic_lane,detailed placement (rebuild),-0.0024,-0.0029,,,,,67979,lane_rebuild.rst
