@@ -40,7 +40,7 @@ place_lane_pair,614e5c1,aic_lane,placement (banks in pairs; trial on 4 threads; 
 cts_lane_pair,614e5c1,aic_lane,clock tree (banks in pairs; trial on 4 threads; flow run on 8 threads identical),-0.0246,-0.0928,0.0059,,,,,lane_bank_pitch.rst
 grt_lane_pair,614e5c1,aic_lane,global route before repair (banks in pairs; trial on 4 threads; flow run on 8 threads identical),,,,0,,,,lane_bank_pitch.rst
 grt_lane_pair_repair,614e5c1,aic_lane,global route after repair (banks in pairs; trial on 4 threads; flow run on 8 threads identical),-0.0587,-7.9488,0.0094,0,,,,lane_bank_pitch.rst
-dr_lane_pair,614e5c1,aic_lane,detailed route (banks in pairs; unfinished, 13991 violations at 80% of pass 2),,,,,13991,,,lane_bank_pitch.rst
+dr_lane_pair,614e5c1,aic_lane,detailed route (banks in pairs; unfinished; 13991 violations at 80% of pass 2),,,,,13991,,,lane_bank_pitch.rst
 dr_lane_pair_flow,614e5c1,aic_lane,detailed route (banks in pairs; 8 threads; extracted),-0.0846,-2.8436,0.0020,,0,,,lane_route.rst
 eco_lane_vt,e8a711d,aic_lane,ECO (163 threshold-voltage swaps) and final; extracted,-0.0319,-0.1781,0.0020,,0,19114,79595,lane_route.rst
 grt_top_stand_in_close,5e24cec,aic,global route (stand-in views of the lane's clock tree),-0.0175,-0.339,0.0154,0,,,,top_stand_in_close.rst
