@@ -403,9 +403,15 @@ global_route -end_incremental -allow_congestion \
 # The route's repair ran before the balance, so setup and hold are repaired
 # again, and the slew after the incremental route is checked once more. The
 # repair reads the platform's values on every net, and runs ahead of the
-# incremental route as in the flow's own step, because inside it
-# repair_timing stopped with EST-0104 (inconsistent parasitics state). The
-# clock fit is read again for the report.
+# incremental route as in the flow's own step. The clock fit is read again
+# for the report.
+#
+# The net replacement, pads and size trials above edit the database
+# directly, and the estimator keeps every net that they touch as pending.
+# Only a placement estimate empties that list, and repair_timing stops with
+# EST-0104 (inconsistent parasitics state) while it holds any net, so the
+# placement estimate runs first and the guides' estimate then replaces it.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
