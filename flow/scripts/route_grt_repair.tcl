@@ -7,11 +7,12 @@
 # at SS on long nets that no later step can buffer, so design repair bounds
 # wire length as well. And its hold repair has no pass limit: at a margin of
 # 20 ps it ran 260 passes with the worst slack at -39.3 ps on one scan input
-# and no fall in TNS.
+# and no fall in TNS. A bound on iterations did not stop it (at 10 ps, 500
+# passes at -27.5 ps on another scan input), so the passes are bounded.
 source [file join [file dirname [info script]] lane_report.tcl]
 
 set max_wire_um     100
-set hold_iterations 150
+set hold_passes     150
 
 proc reroute_changed {report} {
   detailed_placement
@@ -33,7 +34,7 @@ reroute_changed congestion_post_repair_design
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $hold_iterations -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $hold_passes -verbose
 reroute_changed congestion_post_repair_timing
 
 # ----------------------------------------------------------------------------
