@@ -62,12 +62,29 @@ design repair (17 min, 559 buffers on 293 nets for 300 slew misses) and
 took 503 of 1,006 setup misses, and its hold repair ran 260 passes at a
 worst slack of -39.3 ps (with the margin) on
 ``g_bank[2].u_bank.u_queue.combine_data[12]`` SI, with TNS flat at -144.7
-ps for the last 260 passes. It was stopped. The repair now runs in the
-route hook with a hold pass limit and a hold margin of 10 ps, and the stage
-was run again.
+ps for the last 260 passes. It was stopped.
+
+The repair was moved into the route hook, with one design repair bounded
+to 100 um of wire and hold repaired to 10 ps. In the second run the global
+route again had no overflow (15 min 18 s). The design repair found 299 slew
+misses and 855 long wires and inserted 1,175 buffers on 882 nets. The
+incremental route and estimate after it took about 30 minutes. Setup
+against the router's parasitics then read -128.2 ps (TNS -9.98 ns, 1,128
+endpoints under the 30 ps margin), and the repair of half of them had
+reached -0.5 ps (TNS -0.72 ns) after 400 passes. The hold repair then found
+553 endpoints under the margin and stayed at -27.5 ps on
+``g_bank[6].u_bank.read_data[63]`` SI (TNS -97.2 ps) from pass 50 to pass
+500, although it was given a bound of 150 iterations. It was stopped, and
+the third run bounds the hold repair by passes.
+
+The two scan inputs were met at the tree step (the first at +4.0 ps at FF
+with placement parasitics, through one hold buffer from ``send_leaves[0]``),
+so the router's parasitics move them by 20 to 40 ps. Why the resizer adds
+buffers without raising their slack was not found.
 
 5. Open
 =======
 
-The second global route, detailed route, ECO, extraction and sign-off of
-the rebuilt lane had not finished when this record was written.
+The third global route was running when this record was written, and the
+detailed route, ECO, extraction and sign-off of the rebuilt lane have not
+run.

@@ -18,9 +18,12 @@ shown as its abstract.
 **Status: not signed off.** Both levels have been routed to GDS with no
 router violation and have had full sign-off runs (lane 19 checks passed, top
 23). Setup misses by about 32 ps at both levels, the clock insertion and the
-skew over both levels miss, and the routed lane's netlist differs from its RTL in two
-registers. The lane is being rebuilt from synthesis with a faster clock tree
-and the fixes listed under "Open items", and its results are not in yet.
+skew over both levels miss, and the routed lane's netlist differs from its
+RTL in two registers. The lane is being rebuilt from synthesis with every
+change that needs it (runs/lane_rebuild.rst). Its tree step reaches the flops
+at 243.8 to 296.5 ps at SS in the estimate, against 325.3 to 379.9 ps for the
+routed lane's tree, and its global route, detailed route and sign-off are not
+in yet. The figures below are those of the routed levels.
 
 ## Targets and measured results
 
@@ -64,31 +67,45 @@ cause, and the project's own targets stand there under keys without a colon.
 The open items are these.
 
 - Insertion (672.5 ps against 595 ps) and skew (196.0 ps against 100 ps).
-  Most of both lies in the lane's own tree. The rebuilt lane has an SLVT
-  tree with ICGx2 SLVT gates clustered within 20 um, designed for a latest
-  lane sink of about 330 ps at SS (block specification, section 11.2).
-- The routed lane's netlist differs from the RTL in two registers, so its
-  gate-level simulation fails and its power and IR checks get no activity.
-  The tree step's scan reorder moved a buffer that also fed logic. The RTL
+  Most of both lies in the lane's own tree. The rebuilt lane's SLVT tree
+  with ICGx2 SLVT gates clustered within 20 um reaches its flops at 243.8 to
+  296.5 ps at SS at the tree step (estimate), against a budget of about 330
+  ps after extraction (block specification, section 11.2). Its spread there
+  is 52.6 ps. Routing added 19 to 50 ps to the routed lane's tree, most of it
+  on one detoured leaf net (runs/lane_tree_trial.rst).
+- The rebuilt lane's bank hang leaves banks 0 to 4 leading their input
+  registers by 14.0 to 37.5 ps at FF, against 40 to 50, because the taps
+  near them arrive too late for one buffer. Two trials that widened the
+  choice of taps and buffers did not close it.
+- The rebuilt lane's tree step inserted 14,517 hold buffers at the 20 ps
+  hold margin (2,525 at 10 ps on the routed lane), and the port register of
+  `llr_credit` keeps a hold miss of 32 ps at FF after repair, because its
+  clock arrives 30.8 ps after the budget's reference register.
+- The routed lane's netlist differs from the RTL in two registers (the tree
+  step's scan reorder, corrected in the rebuild), so its gate-level
+  simulation fails and its power and IR checks get no activity. The RTL
   check finds 804 registers different, of which only these two have been
-  read. The corrected reorder passed the
-  equivalence check and the scan shift on a trial tree step, and the rebuilt
-  lane uses it.
+  read.
 - Setup misses by 31.9 ps in the lane and 31.5 ps in the top, and hold by
   4.3 ps at a top input at FF. The lane has 182 pins over the slew limit and
-  13 clock pins over 60 ps at TT (the top 51 and 24), and `scan_out[0]` has
-  no port buffer. The
-  rebuilt lane has the readout's pair select in eight copies, repair margins
-  (setup 30 ps, hold 20 ps, slew and capacitance 20%), a slew repair with a
-  100 um wire bound at global route and a port buffer on every chain end.
+  13 clock pins over 60 ps at TT (the top 51 and 24). The rebuilt lane has
+  the readout's pair select in eight copies, repair margins, a design
+  repair with a 100 um wire bound at global route and a port buffer on
+  every chain end. The top's scripts now take margins of 40 ps (setup) and
+  25 ps (hold) and a 40% slew margin, and have not run through global route
+  on the current RTL.
 - The top's port registers spread up to 97 ps against 50, and the hold SRAMs
-  lead their registers by 25.4 to 34.9 ps, because the spine's tree was
-  padded on the router's estimate and the extracted tree is faster.
-- The lane's cell in the top's GDS differs from its abstract (LVS, DRC), and
-  DRC marks 1,300 M6 width errors near the centre of the cross. Neither
-  cause has been read.
-- Flat timing at FF in the shift mode did not finish, and neither level has
-  a row in runs/signoff.csv, which waits for a run that passes.
+  lead their registers by 25.4 to 34.9 ps. The top's ring branches had never
+  been padded. They are now padded with the spine to the lane's measured
+  mean arrival, on a clock-wire estimate fitted to the extracted top, and
+  have not run through detailed routing.
+- The top's GDS left the lane's cell empty (LVS, DRC), and its power grid
+  drew M6 via landings 1.536 um tall (1,300 M6.W.2 markers). Both are fixed
+  in the scripts and not yet run.
+- Flat timing in the shift mode leaves the 56,396 flops behind clock gates
+  unclocked in OpenSTA, whose gates pass no edge with their test enable held
+  at 1. Neither level has a row in runs/signoff.csv, which waits for a run
+  that passes.
 - Crowded slots (WANGARATTA-AIC interface, section 3.1) can hold
   `re_tready` in the data phase. The lane's assertion of rule IN2 excepts
   every hold of the bank queues, because the lane cannot tell a crowded slot
