@@ -148,9 +148,10 @@ $(LANE)/cts.key: FORCE
 LANE_GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Repair after global route runs in route_grt_repair.tcl in place of the
-# flow's. It takes half of the setup misses, to bound its time (the stage
-# took 43 minutes on the routed lane with a fifth of them), and repairs hold
-# to 10 ps over the tree step's repair to 20.
+# flow's. It takes half of the setup misses and repairs hold to 10 ps over
+# the tree step's repair to 20, to bound its time: the hold repair takes one
+# endpoint a pass at about 3.5 s, and at 20 ps the rebuilt lane had 2,373
+# endpoints under the margin at global route, 553 at 10 ps.
 LANE_GRT_VARS = SKIP_INCREMENTAL_REPAIR=1 TNS_END_PERCENT=50 HOLD_SLACK_MARGIN=10
 
 $(LANE)/route.key: FORCE
