@@ -59,10 +59,11 @@ The bank hang left banks 0 to 4 leading their input registers by 14.0 to
 The first global route had no overflow (M2 54.2%, M3 55.5%, M4 40.0%, M5
 21.8% usage) and took 15 min 23 s. The flow's repair after it then ran its
 design repair (17 min, 559 buffers on 293 nets for 300 slew misses) and
-took 503 of 1,006 setup misses, and its hold repair ran 260 passes at a
-worst slack of -39.3 ps (with the margin) on
-``g_bank[2].u_bank.u_queue.combine_data[12]`` SI, with TNS flat at -144.7
-ps for the last 260 passes. It was stopped.
+took 503 of 1,006 setup misses. Its hold repair found 2,373 endpoints under
+the 20 ps margin and was stopped at pass 510, with the worst slack at
+-39.3 ps (with the margin) on ``g_bank[2].u_bank.u_queue.combine_data[12]``
+SI and TNS flat at -144.7 ps over the last 260 passes, which was read as a
+stalled loop.
 
 The repair was moved into the route hook, with one design repair bounded
 to 100 um of wire and hold repaired to 10 ps. In the second run the global
@@ -71,16 +72,20 @@ misses and 855 long wires and inserted 1,175 buffers on 882 nets. The
 incremental route and estimate after it took about 30 minutes. Setup
 against the router's parasitics then read -128.2 ps (TNS -9.98 ns, 1,128
 endpoints under the 30 ps margin), and the repair of half of them had
-reached -0.5 ps (TNS -0.72 ns) after 400 passes. The hold repair then found
-553 endpoints under the margin and stayed at -27.5 ps on
-``g_bank[6].u_bank.read_data[63]`` SI (TNS -97.2 ps) from pass 50 to pass
-500, although it was given a bound of 150 iterations. It was stopped, and
-the third run bounds the hold repair by passes.
+reached -0.5 ps (TNS -0.72 ns) after 400 passes. The hold repair found 553
+endpoints under the margin and was stopped at pass 500, at -27.5 ps on
+``g_bank[6].u_bank.read_data[63]`` SI (TNS -97.2 ps).
+
+A scratch hold repair on the tree step's database then showed that the
+resizer takes one endpoint a pass (910 passes for 12,678 endpoints, with a
+bound of 20 passes that it did not apply). Both runs had therefore been
+stopped before their end, not in a stalled loop. The third run repairs hold
+to 10 ps with no bound, and its time follows the number of endpoints (about
+3.5 s each).
 
 The two scan inputs were met at the tree step (the first at +4.0 ps at FF
 with placement parasitics, through one hold buffer from ``send_leaves[0]``),
-so the router's parasitics move them by 20 to 40 ps. Why the resizer adds
-buffers without raising their slack was not found.
+so the router's parasitics move them by 20 to 40 ps.
 
 5. Open
 =======
