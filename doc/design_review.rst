@@ -102,7 +102,8 @@ following table.
      - Bench run ``reset``, at the minimum length in mid-traffic (run,
        passed). The four-state reset simulation of the RTL (run, passed, and
        seen to fail on a lost reset). The netlist bench of the sign-off run
-       from random starts (planned).
+       from random starts (run: passes at the top, fails on the routed lane's
+       final netlist for the scan reorder of the lane routed record).
    * - R8
      - medium
      - ``scan_in`` and ``scan_out`` bits wired straight to lane pins have no
@@ -113,7 +114,8 @@ following table.
        pins.
      - The scan shift simulation through all chains of the placed lane and
        top (run, passed, and seen to fail on a broken chain), and the top's
-       sign-off clocks check (planned).
+       sign-off clocks check (run on the routed top, failed on the port
+       registers' spread of 97 ps, signoff/pending row aic:clocks).
    * - R9
      - medium
      - A lane holds about 7,000 flops at depth 8, of which 5,120 are queue
@@ -127,7 +129,7 @@ following table.
        grid are fixed.
      - Trial synthesis run record (run, with counts well above the estimates,
        so the outlines must be derived again), and the floorplan check of
-       utilization at 54% (planned).
+       utilization at 54% (run in CI, passed).
    * - R10
      - medium
      - Each branch below the H-tree centre is about 360 ps, and OCV on them
@@ -141,7 +143,9 @@ following table.
        are written one corner to a session from an SDC without
        ``set_driving_cell``.
      - Flat timing over both levels at SS and FF, with hold at each
-       lane-to-spine port register (planned, first full pass).
+       lane-to-spine port register (run on the routed levels, top routed
+       record: no lane side below 0 ps in the FF shift run; the FF hold miss
+       of the functional run lies at the top's ``llr`` outputs).
    * - R11
      - medium
      - The 552 hold SRAM inputs at the top each need 25 to 30 ps of delay at
@@ -153,8 +157,9 @@ following table.
      - The lane's banks lead their input registers by 43.6 to 49.8 ps at FF
        and the hold SRAMs by 42.0 to 50.4 ps, after each level's tree (run,
        lane clock tree and top clock tree run records). Hold-buffer share
-       script at each level, and setup and hold at each corner in the
-       sign-off run (planned).
+       script (run on the routed top, 6.06% of cell area), and setup and hold
+       at each corner in the sign-off run (run, failed at both levels,
+       signoff/pending rows aic:slack and aic_lane:slack).
    * - R12
      - medium
      - The die is expected near 2 W/mm\ :sup:`2`. Fed at one point per bump
@@ -163,7 +168,9 @@ following table.
      - The split is 2.5% for the top and 0.5% for the lane, in the locked
        limits. Bumps stand at 50 um or less, are fed along the M9 straps, and
        sit over the hold SRAM columns and the bank rows.
-     - The sign-off IR check at both levels (planned, first full pass).
+     - The sign-off IR check at both levels (run: passes at the top with the
+       bump list; not run at the lane, whose workload fails on its final
+       netlist).
 
    * - R13
      - high
@@ -332,7 +339,9 @@ in the following table.
        the demapper, and these paths have not been timed after routing.
      - OpenROAD timing of that database with the SS libraries and
        placement parasitics, without derating (run, worst path -31.1 ps in
-       the demapper). Timing after routing (planned).
+       the demapper). Timing after routing (run, lane routed record: the 11
+       endpoints that miss after its ECO are demapper products and readout
+       port registers, none on these queue paths).
    * - Q5
      - low
      - No bench run fills a bank's order queue. At most 8 of its 16 masks
@@ -394,8 +403,8 @@ All twelve bench runs pass on the RTL at ``QUEUE_DEPTH`` 16 in
 pass in ``make model``. The trial synthesis has run at depths 8 and 16. These
 covers are marked run. Flat timing, the hold-buffer share script, the IR
 checks, the scan shift simulation, the four-state reset simulation and the
-netlist bench need a layout or a netlist, and they stay planned until the
-first full pass through routing. A cover is marked run once its record is
+netlist bench need a layout or a netlist, and they have run on the routed
+levels of the lane routed and top routed records. A cover is marked run once its record is
 kept under ``runs/`` or its command has passed. The Murphi LLR link model
 checks the credit rules of the interface rather than a finding, so it appears
 in no row.

@@ -469,10 +469,11 @@ IN4   At the lane's pins the first beat is sampled 5 edges after the edge
 In the shift mode ``scan_en`` is 1 and the clock runs at 100 MHz. Chain 4n + k
 of the top enters at ``scan_in[4n+k]``, passes a spine flop, runs through
 chain k of lane n and leaves through a second spine flop at
-``scan_out[4n+k]``. Chains 16 to 19 hold the spine's flops. In the placed
-databases of commit 901a8fa a lane chain holds 4,220 flops (4,222 with the
-two spine flops) and a spine chain 1,098, as traced by the scan shift
-simulation. A chain can invert the data that it shifts, because the kit's scan
+``scan_out[4n+k]``. Chains 16 to 19 hold the spine's flops. In the routed
+lane and top of the run record on the routed lane's views, a lane chain holds
+4,586 or 4,587 flops (4,588 or 4,589 with the two spine flops) and a spine
+chain 1,098, as traced by the scan shift simulation. The rebuilt lane's
+placed chains hold 4,590 or 4,591 flops (lane rebuild record). A chain can invert the data that it shifts, because the kit's scan
 flop has only an inverted output. In the functional mode ``scan_en`` must be
 0, ``scan_in`` is ignored and ``scan_out`` carries no meaning.
 
