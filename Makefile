@@ -10,7 +10,7 @@ PYTHON     ?= python3
 
 .PHONY: all model lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route \
         lane-eco lane-final lane-views lane-stage-views lane-trial top-netlist top-synth top-place top-cts top-grt top-route \
-        top-final top-bumps ci ci-flow check-flow check-floorplan check-floorplan-top check-floorplan-bad \
+        top-eco top-final top-bumps ci ci-flow check-flow check-floorplan check-floorplan-top check-floorplan-bad \
         check-reset check-scan-lane \
         images signoff FORCE
 .DELETE_ON_ERROR:
@@ -137,7 +137,7 @@ LANE_CTS_HOOKS   = $(wildcard $(ROOT)/flow/scripts/cts_*.tcl) \
                    $(ROOT)/flow/scripts/lane_rc.tcl $(ROOT)/flow/scripts/lane_report.tcl
 LANE_ROUTE_HOOKS = $(wildcard $(ROOT)/flow/scripts/route_*.tcl)
 LANE_FINAL_HOOKS = $(ROOT)/flow/scripts/lane_final_report.tcl
-LANE_ECO_HOOKS   = $(ROOT)/flow/scripts/lane_eco.tcl $(ROOT)/flow/scripts/lane_eco_apply.py $(ROOT)/flow/scripts/lane_report.tcl \
+LANE_ECO_HOOKS   = $(ROOT)/flow/scripts/eco_vt.tcl $(ROOT)/flow/scripts/eco_apply.py $(ROOT)/flow/scripts/lane_report.tcl \
                    $(ROOT)/flow/scripts/route_clock_rules.tcl
 
 $(LANE)/cts.key: FORCE
@@ -180,8 +180,8 @@ $(LANE)/route.done: $(LANE)/global_route.done
 # in one session from the routed database 5_route_dr.odb and applied to it
 # in another, which writes 5_route.odb.
 $(LANE)/eco.done: $(LANE)/route.done $(LANE)/eco.key
-	$(call orfs,aic_lane,base,run,RUN_SCRIPT=$(ROOT)/flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(LANE_PLACE_VARS))
-	openroad -python -no_init -exit $(ROOT)/flow/scripts/lane_eco_apply.py --odb-in $(LANE)/results/5_route_dr.odb \
+	$(call orfs,aic_lane,base,run,RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco $(LANE_PLACE_VARS))
+	openroad -python -no_init -exit $(ROOT)/flow/scripts/eco_apply.py --odb-in $(LANE)/results/5_route_dr.odb \
 	  --swaps $(LANE)/results/5_4_eco_swaps.txt --odb-out $(LANE)/results/5_route.odb > $(LANE)/logs/5_5_eco_apply.log
 	touch $@
 
@@ -284,6 +284,7 @@ $(TOP)/place.done: $(TOP)/synth.done $(TOP)/floorplan.key
 top-cts: $(TOP)/cts.done
 top-grt: $(TOP)/grt.done
 top-route: $(TOP)/route.done
+top-eco: $(TOP)/eco.done
 top-final: $(TOP)/final.done
 
 TOP_CTS_HOOKS   = $(addprefix $(ROOT)/flow/scripts/,htree_build.tcl htree_report.tcl top_cts.tcl top_rc.tcl)
@@ -324,9 +325,23 @@ $(TOP)/grt.done: $(TOP)/cts.done $(TOP)/route.key
 
 $(TOP)/route.done: $(TOP)/grt.done
 	$(call orfs,aic,base,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,AIC_LANE_VIEWS=$(AIC_LANE_VIEWS))
+	cp $(TOP)/results/5_route.odb $(TOP)/results/5_route_dr.odb
 	touch $@
 
-$(TOP)/final.done: $(TOP)/route.done $(TOP)/final.key
+# Setup and hold repair on the extracted routing by threshold-voltage
+# swaps, as on the lane (eco_vt.tcl, eco_apply.py).
+TOP_ECO_HOOKS = $(addprefix $(ROOT)/flow/scripts/,eco_vt.tcl eco_apply.py lane_report.tcl)
+
+$(TOP)/eco.key: FORCE
+	$(call update_key,$@,$(TOP_ECO_HOOKS),$(FLOW_HOME))
+
+$(TOP)/eco.done: $(TOP)/route.done $(TOP)/eco.key
+	$(call orfs,aic,base,run,RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco AIC_LANE_VIEWS=$(AIC_LANE_VIEWS))
+	openroad -python -no_init -exit $(ROOT)/flow/scripts/eco_apply.py --odb-in $(TOP)/results/5_route_dr.odb \
+	  --swaps $(TOP)/results/5_4_eco_swaps.txt --odb-out $(TOP)/results/5_route.odb > $(TOP)/logs/5_5_eco_apply.log
+	touch $@
+
+$(TOP)/final.done: $(TOP)/eco.done $(TOP)/final.key
 	$(call orfs,aic,base,do-finish do-gds,AIC_LANE_VIEWS=$(AIC_LANE_VIEWS))
 	touch $@
 

@@ -1,9 +1,19 @@
 # ============================================================================
-# lane_eco.tcl : timing repair on the routed lane
+# eco_vt.tcl : timing repair on a routed level by threshold-voltage swaps
 # ============================================================================
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_dr.odb 5_route.sdc
 source [file join [file dirname [info script]] lane_report.tcl]
+
+# The lane reports its clock insertion and bank leads as well; the top,
+# whose tree reports come from its own hooks, its slacks only.
+proc eco_report {} {
+  if {$::env(DESIGN_NAME) eq "aic_lane"} {
+    report_lane_timing
+  } else {
+    report_corner_slacks
+  }
+}
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -24,7 +34,7 @@ proc read_extracted {name} {
 }
 
 read_extracted 5_4_eco_before
-report_lane_timing
+eco_report
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -115,7 +125,7 @@ proc repair_hold_vt {corner margin setup_room rounds} {
 repair_hold_vt fast 2.0 40.0 10
 
 # The swaps are written out and applied to the routed database in a
-# session of its own (lane_eco_apply.py). In this session the incremental
+# session of its own (eco_apply.py). In this session the incremental
 # router drops the wires of every net on a swapped cell (438 nets were left
 # open when this database was written instead).
 set swaps [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
@@ -139,4 +149,4 @@ if {[dict size $masters_before] != [llength [$block getInsts]]} {
   utl::error FLW 944 "ECO removed cells"
 }
 utl::info FLW 940 "ECO: $swapped cells to swap to another threshold voltage, no cell moved."
-report_lane_timing
+eco_report

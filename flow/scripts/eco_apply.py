@@ -1,5 +1,5 @@
 # ============================================================================
-# lane_eco_apply.py : threshold-voltage swaps on the routed lane
+# eco_apply.py : threshold-voltage swaps on a routed level
 # ============================================================================
 import argparse
 import sys
@@ -31,23 +31,23 @@ with open(args.swaps) as swaps:
         if not fields:
             continue
         if len(fields) != 2:
-            sys.exit(f"lane_eco_apply: unparsed line: {line.strip()}")
+            sys.exit(f"eco_apply: unparsed line: {line.strip()}")
         name, master_name = fields
         inst = block.findInst(name)
         master = db.findMaster(master_name)
         if inst is None or master is None:
-            sys.exit(f"lane_eco_apply: no instance {name} or master {master_name}")
+            sys.exit(f"eco_apply: no instance {name} or master {master_name}")
         old = inst.getMaster()
         if (old.getWidth(), old.getHeight()) != (master.getWidth(), master.getHeight()):
-            sys.exit(f"lane_eco_apply: {name} would change its footprint ({old.getName()} to {master_name})")
+            sys.exit(f"eco_apply: {name} would change its footprint ({old.getName()} to {master_name})")
         if not inst.swapMaster(master):
-            sys.exit(f"lane_eco_apply: swap of {name} to {master_name} failed")
+            sys.exit(f"eco_apply: swap of {name} to {master_name} failed")
         count += 1
 
 # Wires kept
 lost = routed_before - routed_nets()
 if lost:
-    sys.exit(f"lane_eco_apply: {len(lost)} nets lost their wires, such as {sorted(lost)[:3]}")
+    sys.exit(f"eco_apply: {len(lost)} nets lost their wires, such as {sorted(lost)[:3]}")
 
 odb.write_db(db, args.odb_out)
-print(f"lane_eco_apply: {count} cells swapped, {len(routed_before)} routed nets kept, written to {args.odb_out}")
+print(f"eco_apply: {count} cells swapped, {len(routed_before)} routed nets kept, written to {args.odb_out}")
