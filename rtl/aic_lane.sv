@@ -317,41 +317,55 @@ module aic_lane
   // --------------------------------------------------------------------------
   // Port rules
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks start with the first reset. Before it the registers hold
+  // their power-up values, which gate-level runs start at random or all
+  // ones, and a lane in the top takes its reset a cycle after the top's
+  // (its rst_n is the spine's registered reset).
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Rules IN1 to IN4 of the interface at the lane's pins. Each property is
   // a plain expression without implication, which is the only form that
   // Icarus Verilog parses. u_port.skid_kind is the kind of the last beat
   // taken, because the skid register loads every beat.
 
   // IN1
-  in1_beat_held : assert property (@(posedge clk) disable iff (!rst_n)
+  in1_beat_held : assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     !$past(in_valid && !in_ready) || (in_valid && $stable(in_kind) && $stable(in_data)));
 
   // IN2. A crowded slot shows at the lane only as a hold of the bank queues,
   // so every hold is excepted.
-  in2_data_ready : assert property (@(posedge clk) disable iff (reset)
+  in2_data_ready : assert property (@(posedge clk) disable iff (!checks_on || reset)
     in_ready || !$past(accepting_next) || u_port.skid_kind != KIND_DATA || $past(hold));
 
   // IN3
-  in3_release_closes : assert property (@(posedge clk) disable iff (reset)
+  in3_release_closes : assert property (@(posedge clk) disable iff (!checks_on || reset)
     !$past(in_valid && in_ready && in_kind == KIND_RELEASE) || !in_ready);
 
-  in3_readout_opens : assert property (@(posedge clk) disable iff (reset)
+  in3_readout_opens : assert property (@(posedge clk) disable iff (!checks_on || reset)
     !$rose(in_ready) || u_port.skid_kind != KIND_RELEASE || $past(llr_valid && llr_last) || $past(clear_write));
 
-  in3_spine_quiet : assert property (@(posedge clk) disable iff (reset)
+  in3_spine_quiet : assert property (@(posedge clk) disable iff (!checks_on || reset)
     in_ready || u_port.skid_kind != KIND_RELEASE || clear_write || !in_valid);
 
   // IN4. An unused credit, and a readout that waits for one, are read from
   // the readout's credit counter. Each check looks back from the last edge
   // of its window, and the bank clear after a reset keeps the reset out of
   // the window.
-  in4_first_beat : assert property (@(posedge clk) disable iff (reset || clear_write)
+  in4_first_beat : assert property (@(posedge clk) disable iff (!checks_on || reset || clear_write)
     !($past(llr_start && llr_avail, 5) && !$past(llr_start && llr_avail, 6) && $past(u_readout.credits != 8'd0, 4))
     || (llr_valid && !$past(llr_valid) && !$past(llr_valid, 2) && !$past(llr_valid, 3) && !$past(llr_valid, 4)));
 
-  in4_credit_beat : assert property (@(posedge clk) disable iff (reset || clear_write)
+  in4_credit_beat : assert property (@(posedge clk) disable iff (!checks_on || reset || clear_write)
     !$past(llr_credit && u_readout.active && u_readout.credits == 8'd0, 6)
     || llr_valid || $past(llr_valid) || $past(llr_valid, 2) || $past(llr_valid, 3)
     || $past(llr_valid, 4) || $past(llr_valid, 5));
+`endif
 
 endmodule

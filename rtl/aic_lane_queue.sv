@@ -482,6 +482,16 @@ module aic_lane_queue
   // --------------------------------------------------------------------------
   // Forecast checks
   // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks start with the first reset, as the lane's port rules do.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   function automatic logic [7:0] selected_address(input logic [QUEUE_DEPTH-1:0]      select,
                                                   input logic [QUEUE_DEPTH-1:0][7:0] address);
     logic [7:0] value;
@@ -495,10 +505,11 @@ module aic_lane_queue
     return value;
   endfunction
 
-  forecast_send_leaves : assert property (@(posedge clk) disable iff (reset)
+  forecast_send_leaves : assert property (@(posedge clk) disable iff (!checks_on || reset)
     (send_leaves & send_here) == written);
 
-  forecast_head_address : assert property (@(posedge clk) disable iff (reset)
+  forecast_head_address : assert property (@(posedge clk) disable iff (!checks_on || reset)
     !(|head_stream) || head_address == selected_address(head_select, slot_address));
+`endif
 
 endmodule

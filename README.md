@@ -181,3 +181,16 @@ layout is rebuilt from synthesis for them.
   with `llr_data` port registers still among the endpoints that miss after
   it, lane routed record, section 3), and each copy can be placed beside its
   own port registers.
+
+One more change touches the assertions only. In the top's sign-off run on
+the rebuilt lane, gate-level simulation of the top's synthesised netlist
+failed every run at the first clock edge on the queue's forecast assertion:
+a lane takes its reset through the spine's registered reset, so at that edge
+its registers still held the run's random or all-ones start, and the checks
+judged them. The assertions of both lane files now sit with a
+`checks_on` register under `ifndef SYNTHESIS` and start at the lane's first
+reset. Synthesis reads the RTL with `SYNTHESIS` defined and without
+assertions, so the netlist is the same (a lane synthesis of this RTL gave a
+netlist byte for byte that of the rebuilt lane); the lane's bench passes again
+(`signoff run ... --only lock,design,bench`), and the top's gate-level runs
+are judged again with the next top build.
