@@ -288,7 +288,7 @@ top-eco: $(TOP)/eco.done
 top-final: $(TOP)/final.done
 
 TOP_CTS_HOOKS   = $(addprefix $(ROOT)/flow/scripts/,htree_build.tcl htree_report.tcl top_cts.tcl top_rc.tcl)
-TOP_ROUTE_HOOKS = $(addprefix $(ROOT)/flow/scripts/,top_route.tcl htree_route.tcl htree_report.tcl top_rc.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(ROOT)/flow/scripts/,top_route.tcl htree_route.tcl htree_report.tcl top_rc.tcl route_clock_slew.tcl)
 TOP_FINAL_HOOKS = $(addprefix $(ROOT)/flow/scripts/,htree_report.tcl top_final.tcl)
 
 $(TOP)/cts.key: FORCE

@@ -98,8 +98,46 @@ shows in the stage's log (GRT-0115) and congestion reports. That build was
 not continued: the next one starts from a new floorplan (lane power grid
 record).
 
-5. Open
+5. In the flow
+==============
+
+The lane's third build (from its new floorplan, lane power grid record) ran
+the mend first in its global-route hook: the clock nets over 50 ps went to
+none in three rounds, and the design repair after it then stopped the stage
+with EST-0104 (inconsistent parasitics state). The mend edits the database
+directly, and the estimator keeps the nets it touched as pending until a
+placement estimate empties that list, which the top's hook already does
+after its own direct edits. The hook now runs a placement estimate and then
+the routes' estimate after the mend. A scratch session on the rebuilt
+lane's global route then ran the mend (21, 3 and 1 nets over 50 ps),
+the design repair and the hold repair without a stop.
+
+The top's hook (``htree_route.tcl``) runs the same mend ahead of its repair
+on the balanced clock, and leaves the nets to the lanes and hold SRAMs,
+whose leads the tree sets. A scratch session on the top's global route on
+the rebuilt lane's views (router parasitics, SS):
+
+=====================================  ==========================
+Item                                   Figure
+=====================================  ==========================
+nets over 50 ps, rounds 1, 2, 3         5, 8, 3 (besides four nets to
+                                        lanes and hold SRAMs, 53.7
+                                        to 76.0 ps)
+after the rounds                        none but those four
+worst hold after the mend, before       +2.8 ps (scan inputs of
+its repair                              ``g_link[3]``)
+hold repair after it                    47 buffers, worst hold
+                                        +25.0 ps (the margin)
+worst setup after it                    +38.4 ps
+=====================================  ==========================
+
+The spine's leaves stand in a column about 95 um tall, and a split at the
+median left some halves as tall when their registers sat in two unequal
+groups; the later rounds split those again.
+
+6. Open
 =======
 
-The mend has run in scratch sessions only; its figures in a flow build and
-after detailed route come with the lane's next build.
+The mend has run through a flow build only up to the lane's first stop
+(section 5); its figures after detailed route come with the next builds
+of both levels.

@@ -398,6 +398,51 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt
 
 # ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# As on the lane (route_clock_slew.tcl): the top routed on the rebuilt
+# lane's views had 23 register clock pins over 60 ps at TT after detailed
+# route (worst 83.9 ps at g_link[3].u_link.spine_data[118]). Nets to the
+# lanes and hold SRAMs, whose leads the tree sets, are left, and so are the
+# trunk and H-tree nets, which end on buffers. The mend edits the database
+# directly, like the balance, so it runs ahead of the repair on the balanced
+# clock, whose placement estimate clears the estimator's pending nets.
+source [file join [file dirname [info script]] route_clock_slew.tcl]
+proc feeds_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+set clock_slew_limit_ps 50.0
+set clock_split_index 0
+for {set round 1} {$round <= 3} {incr round} {
+  set slow {}
+  foreach entry [slow_clock_nets $clock_slew_limit_ps] {
+    if {[feeds_macro [lindex $entry 0]]} {
+      utl::info FLW 970 [format "Clock net %s (%.1f ps) feeds a lane or hold SRAM; left to the tree." \
+        [[lindex $entry 0] getName] [lindex $entry 1]]
+    } else {
+      lappend slow $entry
+    }
+  }
+  utl::info FLW 966 "Clock slew round $round: [llength $slow] nets over $clock_slew_limit_ps ps."
+  if {![llength $slow]} break
+  global_route -start_incremental
+  set touched [mend_clock_slew $slow clock_split_index]
+  detailed_placement
+  global_connect
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_$round.rpt
+  estimate_parasitics -global_routing
+  report_mended_clocks $touched
+  if {![llength $touched]} break
+}
+utl::info FLW 968 "Clock slew: [llength [slow_clock_nets $clock_slew_limit_ps]] nets over $clock_slew_limit_ps ps after the rounds, macro nets included."
+
+# ----------------------------------------------------------------------------
 # Repair on the balanced clock
 # ----------------------------------------------------------------------------
 # The route's repair ran before the balance, so setup and hold are repaired

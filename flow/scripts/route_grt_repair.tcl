@@ -18,6 +18,36 @@ proc reroute_changed {report} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# The limit is the specification's 60 ps at TT less 10 ps: the flow times at
+# SS, where the rebuilt lane's wire-bound edges were 5 to 10% slower than at
+# TT. The mend runs first, so that the repairs below see the final tree.
+# It edits the database directly, and the estimator then keeps the nets it
+# touched as pending: the design repair after it stopped the third build of
+# the rebuilt lane with EST-0104 (inconsistent parasitics state). As in the
+# top's hook (htree_route.tcl), a placement estimate empties that list and
+# the routes' estimate then replaces it; in a scratch session on the rebuilt
+# lane's global route, design and hold repair then ran after the mend.
+source [file join [file dirname [info script]] route_clock_slew.tcl]
+set clock_slew_limit_ps 50.0
+set clock_split_index 0
+estimate_parasitics -global_routing
+for {set round 1} {$round <= 3} {incr round} {
+  set slow [slow_clock_nets $clock_slew_limit_ps]
+  utl::info FLW 966 "Clock slew round $round: [llength $slow] nets over $clock_slew_limit_ps ps."
+  if {![llength $slow]} break
+  global_route -start_incremental
+  set touched [mend_clock_slew $slow clock_split_index]
+  reroute_changed congestion_clock_$round
+  report_mended_clocks $touched
+  if {![llength $touched]} break
+}
+utl::info FLW 968 "Clock slew: [llength [slow_clock_nets $clock_slew_limit_ps]] nets over $clock_slew_limit_ps ps after the rounds."
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and wire length
 # ----------------------------------------------------------------------------
 global_route -start_incremental
@@ -53,33 +83,6 @@ for {set round 1} {$round <= 3 && $slew_misses > 0} {incr round} {
   set slew_misses [sta::max_slew_violation_count]
   if {$slew_misses >= $before} break
 }
-
-# ----------------------------------------------------------------------------
-# Clock slew
-# ----------------------------------------------------------------------------
-# The limit is the specification's 60 ps at TT less 10 ps: the flow times at
-# SS, where the rebuilt lane's wire-bound edges were 5 to 10% slower than at
-# TT. The mend comes last: the third build of the rebuilt lane ran it first,
-# and the design repair after it stopped (EST-0104, inconsistent parasitics
-# state), as the top's did once its H-tree nets had been replaced
-# (htree_route.tcl), since the mend makes nets outside the resizer. Hold
-# misses that its few picoseconds of latency leave are mended by the ECO
-# stage's swaps on the extracted routing.
-source [file join [file dirname [info script]] route_clock_slew.tcl]
-set clock_slew_limit_ps 50.0
-set clock_split_index 0
-estimate_parasitics -global_routing
-for {set round 1} {$round <= 3} {incr round} {
-  set slow [slow_clock_nets $clock_slew_limit_ps]
-  utl::info FLW 966 "Clock slew round $round: [llength $slow] nets over $clock_slew_limit_ps ps."
-  if {![llength $slow]} break
-  global_route -start_incremental
-  set touched [mend_clock_slew $slow clock_split_index]
-  reroute_changed congestion_clock_$round
-  report_mended_clocks $touched
-  if {![llength $touched]} break
-}
-utl::info FLW 968 "Clock slew: [llength [slow_clock_nets $clock_slew_limit_ps]] nets over $clock_slew_limit_ps ps after the rounds."
 
 # ----------------------------------------------------------------------------
 # Report
