@@ -57,3 +57,6 @@ top_tree_trial_clone,26e3c23,aic,tree trial without repair (clock gate clones; t
 top_tree_trial_clone_slvt,26e3c23,aic,tree trial without repair (clones and SLVT spine tree; top sinks 502.3-537.5 ps at SS),,,,,,,,top_tree_trial.rst
 rebuild_route_lane,5909151,aic_lane,detailed route (rebuild; 2 h 16 min at 8 threads; 33.5 GB),,,,0,0,,,lane_rebuild.rst
 rebuild_eco_lane,5909151,aic_lane,ECO on the extracted routing (34 threshold-voltage swaps; flops 263.2-329.8 ps at SS),0.0039,0.0,-0.0055,,,,,lane_rebuild.rst
+rebuild2_grt_lane,96a5897,aic_lane,global route of the second build (bank branches; stopped at the flow's first incremental route on one track over on 4 gcells),,,,215,,,,lane_clock_slew.rst
+top_rb_route,96a5897,aic,detailed route on the rebuilt lane's views (1 h 29 min at 8 threads; 18.1 GB),-0.0080,-0.0213,0.0058,0,0,,,top_tree_trial.rst
+top_rb_eco,09105d4,aic,ECO on a copy of the routed top (1 threshold-voltage swap; every slack item of the sign-off run passes),0.0087,0.0,0.0058,,,,,top_tree_trial.rst

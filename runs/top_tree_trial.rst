@@ -127,6 +127,92 @@ hold SRAM leads at FF              43.8 to 46.6 ps
 The spread over all sinks now comes mostly from the lane's own flops
 (66.5 ps at SS after extraction) and the banks' leads ahead of them.
 
-Its detailed route was in its second pass when this record was written:
-10,144 violations after the first pass (the first routed top had 10,598,
-then 916), and about 2,900 at 90% of the second.
+Its detailed route (eight threads, restarted from the global-route
+database) ended with no violations after five passes (10,144, 1,048, 640,
+17, 0) in 1 h 29 min, at 18.1 GB. The flow's report on the finished
+database read setup -8.0 ps (TNS -21.3 ps) and hold +5.8 ps. Layout picture
+``aic_routed_rebuilt.png`` (``save_layout.tcl`` on ``6_final.odb`` with the
+routing shown, scaled to 1000 pixels).
+
+7. Sign-off of the routed top
+=============================
+
+``signoff run signoff/aic.toml`` (six cores) on this top, with the rebuilt
+lane's views and layout:
+
+=============  =========================================================
+Check          Result
+=============  =========================================================
+slack          fail on setup only: -8.0 ps at SS, 3 of 9,626 endpoints
+               (``u_rerun.stage_valid[2]`` to
+               ``g_scrambler[2].u_scrambler.x1_state[11]``); hold met at
+               every corner and mode
+clocks         fail on clock slew only: 23 of 4,424 pins over 60 ps at TT
+               (worst 83.9 ps at ``g_link[3].u_link.spine_data[118]``);
+               port skew met (it was up to 97.0 ps on the first routed top)
+electrical     12 pins over the Liberty slew limit at SS (worst
+               ``wire15772/A`` 428 ps)
+ir             4.44% on VDD (31 mV) and 3.67% on VSS against 2.5%: 3,007
+               points over, around a pile of 233 cells at x 335 to 352 um
+               by the south edge, mostly BUFx16f wire-length buffers of the
+               ``g_link[2].u_link.llr_data`` nets, which run from the spine
+               (about 240, 33 um) along the south channel to their
+               registers at the east edge (435, 77 um)
+gatesim        0 of 24: the lane's queue forecast assertion fired at the
+               first edge of every run (see section 8)
+lvs            every item passes; only the stale pending row fails
+equiv, rtl,    pass
+bench,
+coverage,
+mutants,
+power, ...
+=============  =========================================================
+
+The project's own checks on the same ``6_final.odb`` passed: hold buffers
+7.88% of the top's logic area (5,798 buffers) and SLVT 1.73% of its cells
+(``cell_shares.py``), channels of 11.832 um between the lane rows
+(``channels.py``), utilization 89.7% with the lanes (40.5% beside them,
+``utilization.py``), and the scan shift through all 20 chains with the
+rebuilt lane's routed database (``scan_shift.sh``).
+
+8. Gate-level runs
+==================
+
+A lane in the top takes its reset through the spine's registered reset, so
+at the first clock edge of a gate-level run its registers still hold the
+run's random or all-ones start, and the lane's assertions judged them. The
+assertions now start at the lane's first reset (commit ac2a40d; the
+netlist is unchanged). ``signoff run signoff/aic.toml --only
+lock,design,gatesim`` on the same top then passed 24 of 24.
+
+9. ECO and flat timing
+======================
+
+The top's new ECO stage (``eco_vt.tcl``, as on the lane) ran on a copy of
+this top's routed database: one threshold-voltage swap, setup at SS from
+-8.0 to +8.7 ps, hold unchanged (+20.5 ps at SS, +5.8 ps at FF), on its own
+extraction.
+
+Flat timing over both levels (``flat_timing.py``, sign-off parasitics of
+both levels, before the top's ECO):
+
+==========================  ==============  ==============  =========
+Item                        SS func         FF func         Limit
+==========================  ==============  ==============  =========
+setup WNS                   -8.0 ps         +171.4 ps       0
+hold WNS                    +20.5 ps        -5.5 ps         0
+insertion (latest sink)     572.4 ps        --              595 ps
+skew, both levels           118.0 ps        116.8 ps        100 ps
+tap spread                  7.7 ps          7.5 ps          15 ps
+spine offset                26.4 to 36.7    35.9 to 46.4    20 ps
+==========================  ==============  ==============  =========
+
+The setup misses are the top's three endpoints that the ECO mends; the
+hold misses at FF are the lane's own two (``g_stream[0].u_coalescer.
+send_data[23]`` to ``g_bank[3].u_bank.u_queue.g_slot[8].stored[23]``, -5.5
+ps, and one of -2.5 ps) in each of the four lanes, which the lane's ECO now
+mends by threshold-voltage swaps. Shift mode gave the same at SS (setup and
+hold met) and at FF (hold -5.5 ps on the same eight paths). The skew is
+mostly the lane's own spread (66.5 ps at SS after extraction). The spine
+offset (block specification, section 12.3, as the script measures it
+against each lane's mean) is 26 to 46 ps against 20.

@@ -9,22 +9,30 @@ reports the residual power, and de-rate-matches each layer into a
 link. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts, as a lane
 partition `aic_lane` hardened once and placed four times under the top `aic`.
 
-![routed top: a lane in each quadrant, the spine and the four hold SRAMs in the cross between them](runs/aic_routed.png)
+![routed top: a lane in each quadrant, the spine and the four hold SRAMs in the cross between them](runs/aic_routed_rebuilt.png)
 
-The picture is the routed top of the run record
-[Top on the routed lane's views](runs/top_routed_lane.rst), with each lane
-shown as its abstract.
+The picture is the top routed on the rebuilt lane's views
+([Top spine tree trials](runs/top_tree_trial.rst), section 6), with each
+lane shown as its abstract.
 
 **Status: not signed off.** The lane has been rebuilt from synthesis and
 routed to GDS with no router violation ([Lane rebuilt from RTL](runs/lane_rebuild.rst)).
 Its sign-off run passes equivalence, the RTL check, gate-level simulation,
 power, LVS, bench and coverage, and misses hold by 5.5 ps at FF on two
 paths, the slew limit on 316 pins, the clock slew on 24 pins and the IR
-drop (0.68% against 0.5%). The top is being built on the rebuilt lane's
-views. Its tree now reaches every top sink within 35 ps in the tree trials
-([Top spine tree trials](runs/top_tree_trial.rst)), and it has not been
-routed or signed off on these views. Figures of the top and of flat timing
-below are still those of the first routed levels.
+drop (0.68% against 0.5%). The top has been routed on the rebuilt lane's
+views with no router violation and signed off (top spine tree trials,
+sections 7 to 9): hold met at every corner, setup -8.0 ps on three
+endpoints, which the top's new ECO stage mends (+8.7 ps, and every slack
+item passes, in a copy); LVS, equivalence and the RTL check pass; port skew
+is met; 23 clock-slew pins, 12 slew pins and the IR drop (4.44% against
+2.5%, at a pile of wire-length buffers by the south edge) miss. Flat timing
+over both levels meets insertion (572.4 ps) and tap spread, and misses skew
+(118.0 ps) and the spine offset. Changes for the lane's IR drop ([Lane power
+grid at the bank backs](runs/lane_power_grid.rst)) and clock slew at both
+levels ([Lane clock slew and congested routes](runs/lane_clock_slew.rst))
+are in a third lane build, which had reached its placement when this was
+written; the top is then built again on its views.
 
 ## Targets and measured results
 
@@ -39,20 +47,20 @@ records are [Lane routed to GDS](runs/lane_route.rst) (lane routed) and
 | first LLR after start | 9 cycles at most | 8 | same | f196b06 |
 | bench, coverage, mutants | all items; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels; coverage 99.50% and 99.08% (top), 99.42% and 99.09% (lane); mutants 28 and 18 (top), 28 and 20 (lane) | `signoff run ... --only lock,design,bench,coverage,mutants` | f196b06 (coverage figures 9860001) |
 | setup and hold, lane, extracted | 0 ps | rebuilt lane: setup met at SS (+3.9 ps in the flow after 34 threshold-voltage swaps), hold -5.5 ps at FF on 2 endpoints | [Lane rebuilt from RTL](runs/lane_rebuild.rst), section 5; lane sign-off run | 5909151 |
-| setup and hold, top, extracted | 0 ps | setup -31.5 ps at SS (43 endpoints); hold -4.3 ps at FF (5 endpoints) | top routed, section 5 | 5e24cec |
-| setup and hold, flat over both levels | 0 ps | SS func setup -74.7 ps, hold +11.3 ps; FF func hold -7.0 ps (20 paths to `llr1_data`), setup +180.7 ps; shift mode with every flop clocked: SS setup met, hold +11.3 ps; FF hold -4.3 ps (37 paths to `llr1_data`), setup met | top routed, section 6; shift runs `flat_timing.py --corner SS/FF --mode shift` at b3ea3cc, on the same databases | 5e24cec |
-| insertion delay | 595 ps | 672.5 ps at SS on the first routed levels (top 244.5 ps to the lane taps, lane tree 344.0 to 429.4 ps); the rebuilt lane's tree reaches its flops at 263.2 to 329.8 ps at SS after extraction | top routed, section 6; lane rebuild, section 5 | 5e24cec; 5909151 |
-| skew over both levels | 100 ps | 196.0 ps at SS | top routed, section 6 | 5e24cec |
-| tap spread | 15 ps | 4.8 ps at SS | top routed, section 6 | 5e24cec |
+| setup and hold, top, extracted | 0 ps | top on the rebuilt lane's views: setup -8.0 ps at SS (3 endpoints), +8.7 ps after the top ECO stage's one swap (a copy; every slack item then passes); hold met at every corner and mode | top spine tree trials, sections 7 and 9; `signoff run` on the top and on the copy | 96a5897 (ECO stage 09105d4) |
+| setup and hold, flat over both levels | 0 ps | top on the rebuilt lane's views, before the top's ECO: SS func setup -8.0 ps (the top's 3 endpoints), hold +20.5 ps; FF func hold -5.5 ps (the lane's 2 paths in each lane), setup +171.4 ps; shift mode with every flop clocked: SS met, FF hold -5.5 ps on the same paths | top spine tree trials, section 9; `flat_timing.py --corner SS/FF --mode func/shift` | 96a5897 |
+| insertion delay | 595 ps | 572.4 ps at SS over both levels (lane taps 239.9 to 247.5 ps) | top spine tree trials, section 9 | 96a5897 |
+| skew over both levels | 100 ps | 118.0 ps at SS, 116.8 ps at FF | top spine tree trials, section 9 | 96a5897 |
+| tap spread | 15 ps | 7.7 ps at SS | top spine tree trials, section 9 | 96a5897 |
 | SRAM clock lead | 40 to 50 ps at FF | rebuilt lane's banks 18.4 to 54.6 ps (banks 0, 1 and 4 short; the bank branches of 16e3246, 43.9 to 46.8 ps on the tree step's database, came after this build); hold SRAMs 25.4 to 34.9 ps on the routed top, 43.7 to 47.0 ps at the top probe's global route | lane rebuild, section 5; top routed, section 4; top spine tree trials, section 5 | 5909151; 5e24cec; 26e3c23 |
-| port register spread | 50 ps in the sign-off clocks check | 97.0 ps at SS, 612 of 796 top port registers over | top routed, section 5 | 5e24cec |
-| hold buffers, SLVT share | 10% of area, 28% of cells | rebuilt lane 7.61% of area (15,241 buffers), 7.38% SLVT; top 6.06% of area (4,200 buffers), 0 SLVT cells on the routed top | `cell_shares.py` on the rebuilt lane's `6_final.odb`; top routed, section 6 | 5909151; 5e24cec |
-| channel width | 12 um | 11.83 um between the lane rows | top routed, section 6 | 5e24cec |
+| port register spread | 50 ps in the sign-off clocks check | met on the top routed on the rebuilt lane's views | top spine tree trials, section 7 | 96a5897 |
+| hold buffers, SLVT share | 10% of area, 28% of cells | rebuilt lane 7.61% of area (15,241 buffers), 7.38% SLVT; top on the rebuilt lane's views 7.88% of area (5,798 buffers), 1.73% SLVT | `cell_shares.py` on each level's `6_final.odb` | 5909151; 96a5897 |
+| channel width | 12 um | 11.83 um between the lane rows | `channels.py` on the top's `6_final.odb` | 96a5897 |
 | die outline, top | about 1.2:1 | 439.128 x 366.930 um, 1.20:1 | block specification, section 14.3 | |
-| static IR drop | 2.5% top, 0.5% lane | top: the sign-off check passes with the bump feed points; rebuilt lane: 0.68% (21 points at row ends beside the banks) | top routed, section 5; lane sign-off run on the rebuilt lane | 5e24cec; 5909151 |
+| static IR drop | 2.5% top, 0.5% lane | top on the rebuilt lane's views: 4.44% (a pile of wire-length buffers by the south edge); rebuilt lane: 0.68% (21 points at row ends beside the banks), 0.42% in a probe with the new strap pair | top spine tree trials, section 7; [Lane power grid at the bank backs](runs/lane_power_grid.rst) | 96a5897; 5909151; 18c705f |
 | equivalence, routed lane | every register equal | rebuilt lane: equiv, rtl and gatesim pass | lane sign-off run on the rebuilt lane | 5909151 |
 | size | cells setting of the locked limits: 48,000 lane, 28,000 top, synthesized at most 1.5 times that | lane 68,059 synthesized, 79,595 routed without fill and taps; top 28,129 synthesized | [Bank queue head and accept timing](runs/queue_timing.rst), lane routed, [First placement of both levels](runs/placement.rst) | |
-| scan chains | every flop on a chain | rebuilt lane: 4 chains of 4,590, 4,590, 4,590 and 4,591 flops shifted clean through `6_final.odb`; 20 chains shifted clean through the routed top (16 through the lanes, 4,588 or 4,589 stages; 4 spine chains of 1,098) | top routed, section 6; lengths from `make views` | 84094fc; rebuilt lane 5909151 |
+| scan chains | every flop on a chain | rebuilt lane: 4 chains of 4,590, 4,590, 4,590 and 4,591 flops shifted clean through `6_final.odb`; 20 chains shifted clean through the top routed on the rebuilt lane's views (`scan_shift.sh`) | lane rebuild; top spine tree trials, section 7 | 5909151; 96a5897 |
 | reset, four-state | no unknown control output | passes, quiet and with a transfer after reset | `make check-reset` in CI | every landing |
 
 ## Closed and open
