@@ -1,0 +1,60 @@
+======================
+Lane third build
+======================
+
+1. Run
+======
+
+The lane is built a third time from its floorplan (``make lane-cts`` and on,
+eight threads, in a build folder of its own), for the changes that need a
+new floorplan or tree since the rebuilt lane (lane rebuild record):
+
+- the strap pair over the rows at the east banks' backs (lane power grid
+  record, commit 18c705f);
+- the bank branches of the bank hang (commit 16e3246);
+- at global route: the clock slew mend, the congestion allowance for every
+  incremental route and the slew rounds on the last routes (lane clock slew
+  record, commits 442a236 to 701e5a1; route_grt_repair.tcl);
+- the ECO stage's hold swaps (commit 08c03b4).
+
+Its synthesis was taken from a lane synthesis of the RTL of commit ac2a40d
+(the assertions' start at the first reset), whose netlist is byte for byte
+that of the rebuilt lane. Figures are at SS unless FF is named; those of the
+tree step are estimates with placement parasitics.
+
+A first attempt from the same floorplan ran its tree step and stopped at
+global route (EST-0104 after the clock slew mend, lane clock slew record,
+section 5); its folder was then emptied by a make run from another checkout,
+whose absolute paths gave other stage keys. The tree step was run again and
+gave the same figures to the tenth of a picosecond.
+
+2. Tree step
+============
+
+The tree step took 35 minutes after a placement of 25 minutes.
+
+=====================================  ================  ================
+Item                                   Before repair     After repair
+=====================================  ================  ================
+setup WNS at SS                        -90.5 ps          +24.4 ps
+hold WNS at SS / FF                    -89.4 / -77.6 ps  -20.8 / -46.9 ps
+flops at SS, min to max (spread)       242.7 to 292.3    242.9 to 292.7
+                                       (49.6)            (49.8)
+flops at FF, min to max (spread)       158.7 to 195.3    158.9 to 195.6
+                                       (36.6)            (36.8)
+banks at FF, min to max                123.5 to 141.1    124.1 to 141.4
+hold buffers                           --                14,006
+=====================================  ================  ================
+
+Every bank leads its input registers by 43.3 to 48.1 ps at FF after the
+bank hang (49.8 to 61.0 ps at SS), within the 40 to 50 ps of the block
+specification, where the rebuilt lane's banks led by 18.4 to 54.6 ps after
+extraction. The flops spread over 49.8 ps at SS against 52.6 ps on the
+rebuilt lane's tree step.
+
+3. Open
+=======
+
+Global route started at 12:50 on the session's clock; detailed route, the
+ECO, finish, views and the lane's sign-off follow, and then the top on its
+views.
