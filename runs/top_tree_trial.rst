@@ -138,7 +138,9 @@ routing shown, scaled to 1000 pixels).
 =============================
 
 ``signoff run signoff/aic.toml`` (six cores) on this top, with the rebuilt
-lane's views and layout:
+lane's views and layout. The verdict was FAIL on gatesim, ir and the two
+stale rows, and open on slack, clocks, electrical, levels (the lane's own
+run) and record:
 
 =============  =========================================================
 Check          Result
@@ -160,7 +162,8 @@ ir             4.44% on VDD (31 mV) and 3.67% on VSS against 2.5%: 3,007
                registers at the east edge (435, 77 um)
 gatesim        0 of 24: the lane's queue forecast assertion fired at the
                first edge of every run (see section 8)
-lvs            every item passes; only the stale pending row fails
+lvs, drc       every item passes; only the stale pending rows fail (the
+               deck ran on 326 of 1,628 windows, 98 min)
 equiv, rtl,    pass
 bench,
 coverage,

@@ -24,7 +24,7 @@ drop (0.68% against 0.5%). The top has been routed on the rebuilt lane's
 views with no router violation and signed off (top spine tree trials,
 sections 7 to 9): hold met at every corner, setup -8.0 ps on three
 endpoints, which the top's new ECO stage mends (+8.7 ps, and every slack
-item passes, in a copy); LVS, equivalence and the RTL check pass; port skew
+item passes, in a copy); LVS, DRC, equivalence and the RTL check pass; port skew
 is met; 23 clock-slew pins, 12 slew pins and the IR drop (4.44% against
 2.5%, at a pile of wire-length buffers by the south edge) miss. Flat timing
 over both levels meets insertion (572.4 ps) and tap spread, and misses skew
