@@ -67,32 +67,34 @@ records are [Lane routed to GDS](runs/lane_route.rst) (lane routed) and
 
 These targets are met on the latest levels: the bench, coverage and mutants,
 throughput and first LLR, detailed routing without violation at both levels,
-the rebuilt lane's equivalence, RTL check, gate-level simulation, power,
-LVS, setup, hold-buffer and SLVT shares and scan shift, the tap spread, the
-channel width, the top's IR drop and the reset simulation.
+equivalence, RTL check, LVS and scan shift at both levels, the rebuilt
+lane's gate-level simulation, power, setup, hold-buffer and SLVT shares,
+the top's gate-level runs (with the assertion fix), DRC, port skew, hold,
+hold-buffer and SLVT shares, the flat insertion delay and tap spread, the
+channel width and the reset simulation.
 
 Each miss of a sign-off run stands in signoff/pending with its figure and
 cause, and the project's own targets stand there under keys without a colon.
 The open items are these.
 
 - The rebuilt lane misses hold by 5.5 ps at FF on two paths, the slew limit
-  on 316 pins and the capacitance limit on 2 (nets that the timing repair at
-  global route changed were routed after its design repair; the route hook
-  now repairs slew again on the last routes), clock slew on 24 pins at TT,
+  on 316 pins and the capacitance limit on 2, clock slew on 24 pins at TT,
   and IR drop (0.68% against 0.5%, at row ends beside the banks). Its banks
-  0, 1 and 4 lead by 18.4 to 33.8 ps at FF, against 40 to 50. The bank
-  branches (16e3246) and the slew rounds come after this build, so the lane
-  is built once more from its tree step.
-- The top is being routed on the rebuilt lane's views. On the lane's
-  tree-step views its tree reached all top sinks within 35 ps, with the
-  taps 0.8 ps apart, insertion to the latest lane flop 515.0 ps and the hold
-  SRAMs leading by 43.7 to 47.0 ps at FF after global route (top spine tree
-  trials). Insertion, skew, port-register spread, setup, hold, slew, DRC
-  and LVS of the top stand at the first routed top's figures until it is
-  signed off again.
-- Flat timing over both levels has not run on the rebuilt lane. Shift-mode
-  flat timing now clocks every flop (scan_en held at the scan flops' SE
-  pins), and reads hold -4.3 ps at FF on the first routed levels.
+  0, 1 and 4 lead by 18.4 to 33.8 ps at FF, against 40 to 50. A third lane
+  build carries the fixes (bank branches, slew rounds, clock slew mend, the
+  strap pair at the banks' backs, the ECO's hold swaps); its tree step put
+  every bank at 43.3 to 48.1 ps at FF, and its global route was running when
+  this was written ([Lane third build](runs/lane_third_build.rst)).
+- The top routed on the rebuilt lane's views misses setup by 8.0 ps on three
+  endpoints (its new ECO stage mends them in a copy), clock slew on 23 pins
+  (the route hook now mends clock nets), the slew limit on 12 pins and the
+  IR drop (4.44% against 2.5%) at a pile of 125 wire-length buffers on the
+  `g_link[2]` LLR data nets in the south channel, whose buffers the top's
+  slew repair places at the same distance along the channel; no change for
+  the pile has been made. The top is built again on the third lane's views.
+- Flat timing over both levels misses skew (118.0 ps against 100) and the
+  spine offset (26 to 46 ps against 20), and hold at FF by the lane's own
+  5.5 ps in each lane.
 - Neither level has a row in runs/signoff.csv, which waits for a run that
   passes.
 - Crowded slots (WANGARATTA-AIC interface, section 3.1) can hold
