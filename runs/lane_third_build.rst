@@ -52,9 +52,21 @@ specification, where the rebuilt lane's banks led by 18.4 to 54.6 ps after
 extraction. The flops spread over 49.8 ps at SS against 52.6 ps on the
 rebuilt lane's tree step.
 
-3. Open
+3. Global route
+===============
+
+The first route ended with no overflow after 30 extra iterations (17 min).
+The hook's clock slew mend then took the clock nets over 50 ps on the
+router's estimate from 21 to 1 and to none in three rounds (19 copies of
+drivers, the mended nets at 11.3 to 44.4 ps after their round). The design
+repair after it found 300 slew misses and 898 long wires (1,229 buffers),
+the setup repair worked on half of 1,367 endpoints under its 30 ps margin
+(1,339 threshold-voltage swaps, 89 upsizes, 46 buffers), and the hold
+repair started on 1,173 endpoints under 10 ps, against 553 on the rebuilt
+lane; it was still running when this record was written.
+
+4. Open
 =======
 
-Global route started at 12:50 on the session's clock; detailed route, the
-ECO, finish, views and the lane's sign-off follow, and then the top on its
-views.
+The rest of global route, detailed route, the ECO, finish, views and the
+lane's sign-off follow, and then the top on its views.
