@@ -133,7 +133,7 @@ Other targets:
 | `make lane-views` | lane LEF and Liberty views from the routed lane, one corner per session |
 | `make lane-stage-views` | lane views from an unfinished stage, so that the top can start early |
 | `make top-place` | top synthesis, floorplan and placement on the lane views |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | top trunk, H-tree and spine tree, global route, detailed route, fill, extraction and GDS |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | top trunk, H-tree and spine tree, global route, detailed route, timing repair on the extracted routing, fill, extraction and GDS |
 | `make top-bumps` | supply feed points for the top's sign-off configuration |
 | `make check-reset`, `make check-scan-lane` | the project's reset and scan simulations |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan rules of the placed lane and top |
