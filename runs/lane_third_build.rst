@@ -57,16 +57,46 @@ rebuilt lane's tree step.
 
 The first route ended with no overflow after 30 extra iterations (17 min).
 The hook's clock slew mend then took the clock nets over 50 ps on the
-router's estimate from 21 to 1 and to none in three rounds (19 copies of
+router's estimate from 21 to 1 and to none in three rounds (22 copies of
 drivers, the mended nets at 11.3 to 44.4 ps after their round). The design
 repair after it found 300 slew misses and 898 long wires (1,229 buffers),
 the setup repair worked on half of 1,367 endpoints under its 30 ps margin
-(1,339 threshold-voltage swaps, 89 upsizes, 46 buffers), and the hold
-repair started on 1,173 endpoints under 10 ps, against 553 on the rebuilt
-lane; it was still running when this record was written.
+(1,339 threshold-voltage swaps, 89 upsizes, 46 buffers), the hold repair
+inserted 483 buffers for 1,173 endpoints under 10 ps (553 on the rebuilt
+lane), and the slew rounds on the last routes went 387, 77, 40. The four
+incremental routes after the repairs each ended with some gcells over
+(GRT-0115, passed by the allowance; the last congestion report names one
+region). The stage took 2 h 5 min.
+
+The hook's closing report, and a fresh session on the stage's database,
+read:
+
+=====================================  ================  ================
+Item                                   Third build       Rebuilt lane
+=====================================  ================  ================
+setup WNS at SS (TNS)                  -90.2 ps          +4.0 ps
+                                       (-11.75 ns)
+hold WNS at SS / FF                    -37.9 / -143.0    +28.5 / +3.3
+flops at SS, min to max (spread)       272.0 to 404.5    265.3 to 344.4
+                                       (132.5)           (79.1)
+banks at FF, min to max                128.0 to 366.2    138.8 to 180.5
+=====================================  ================  ================
+
+Bank 5's clock pin came 366.2 ps at FF, 109.8 ps after its registers. Its
+branch has two stages from ``clknet_2_2_0_clk``, and on the router's
+estimate the last one, ``bank_clock_5_1`` (BUFx12, SLVT), took 254.6 ps
+on a 50.3 fF input net from the first stage, against a lead of 44.9 ps on
+placement parasitics at the tree step. The registers of bank 2 also came
+late (281.7 ps at FF against 189 to 257 ps for the other banks'). The
+global route therefore does not go on to detailed routing: the detailed
+route was started and stopped. Whether the branch net was long on the
+first route already, or grew in the hook's incremental routes, was not
+read.
 
 4. Open
 =======
 
-The rest of global route, detailed route, the ECO, finish, views and the
-lane's sign-off follow, and then the top on its views.
+The bank branches' routes at global route (their guide lengths on the
+first route and after each incremental route), then global route again,
+detailed route, the ECO, finish, views and the lane's sign-off, and then the
+top on its views.

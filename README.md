@@ -31,8 +31,10 @@ over both levels meets insertion (572.4 ps) and tap spread, and misses skew
 (118.0 ps) and the spine offset. Changes for the lane's IR drop ([Lane power
 grid at the bank backs](runs/lane_power_grid.rst)) and clock slew at both
 levels ([Lane clock slew and congested routes](runs/lane_clock_slew.rst))
-are in a third lane build, which had reached its placement when this was
-written; the top is then built again on its views.
+are in a third lane build ([Lane third build](runs/lane_third_build.rst)),
+whose global route left bank 5's clock 110 ps behind its registers through
+its branch and setup at -90.2 ps, so it did not go on to detailed routing;
+the top is built again on the final lane's views.
 
 ## Targets and measured results
 
@@ -83,8 +85,10 @@ The open items are these.
   0, 1 and 4 lead by 18.4 to 33.8 ps at FF, against 40 to 50. A third lane
   build carries the fixes (bank branches, slew rounds, clock slew mend, the
   strap pair at the banks' backs, the ECO's hold swaps); its tree step put
-  every bank at 43.3 to 48.1 ps at FF, and its global route was running when
-  this was written ([Lane third build](runs/lane_third_build.rst)).
+  every bank at 43.3 to 48.1 ps at FF, but at its global route bank 5's
+  clock came 366.2 ps at FF through the last stage of its branch (254.6 ps
+  on a 50.3 fF net), setup read -90.2 ps and hold -143.0 ps at FF, and it
+  was stopped before detailed routing ([Lane third build](runs/lane_third_build.rst)).
 - The top routed on the rebuilt lane's views misses setup by 8.0 ps on three
   endpoints (its new ECO stage mends them in a copy), clock slew on 23 pins
   (the route hook now mends clock nets), the slew limit on 12 pins and the
