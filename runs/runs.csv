@@ -59,6 +59,6 @@ rebuild_route_lane,5909151,aic_lane,detailed route (rebuild; 2 h 16 min at 8 thr
 rebuild_eco_lane,5909151,aic_lane,ECO on the extracted routing (34 threshold-voltage swaps; flops 263.2-329.8 ps at SS),0.0039,0.0,-0.0055,,,,,lane_rebuild.rst
 rebuild2_grt_lane,96a5897,aic_lane,global route of the second build (bank branches; stopped at the flow's first incremental route on one track over on 4 gcells),,,,215,,,,lane_clock_slew.rst
 top_rb_route,96a5897,aic,detailed route on the rebuilt lane's views (1 h 29 min at 8 threads; 18.1 GB),-0.0080,-0.0213,0.0058,0,0,,,top_tree_trial.rst
-top_rb_eco,09105d4,aic,ECO on a copy of the routed top (1 threshold-voltage swap; every slack item of the sign-off run passes),0.0087,0.0,0.0058,,,,,top_tree_trial.rst
+top_rb_eco,b41fe9b,aic,ECO on a copy of the routed top (1 threshold-voltage swap; every slack item of the sign-off run passes),0.0087,0.0,0.0058,,,,,top_tree_trial.rst
 rebuild3_cts_lane,701e5a1,aic_lane,tree step of the third build (strap at the bank backs; bank branches; 14006 hold buffers; banks lead 43.3-48.1 ps at FF),0.0244,0.0,-0.0469,,,,,lane_third_build.rst
 rebuild3_grt_lane,701e5a1,aic_lane,global route of the third build (clock slew mend 21 -> 0 nets; bank 5 clock 366.2 ps at FF through its branch; detailed route stopped),-0.0902,-11.7517,-0.1430,,,,,lane_third_build.rst

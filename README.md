@@ -49,7 +49,7 @@ records are [Lane routed to GDS](runs/lane_route.rst) (lane routed) and
 | first LLR after start | 9 cycles at most | 8 | same | f196b06 |
 | bench, coverage, mutants | all items; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels; coverage 99.50% and 99.08% (top), 99.42% and 99.09% (lane); mutants 28 and 18 (top), 28 and 20 (lane) | `signoff run ... --only lock,design,bench,coverage,mutants` | f196b06 (coverage figures 9860001) |
 | setup and hold, lane, extracted | 0 ps | rebuilt lane: setup met at SS (+3.9 ps in the flow after 34 threshold-voltage swaps), hold -5.5 ps at FF on 2 endpoints | [Lane rebuilt from RTL](runs/lane_rebuild.rst), section 5; lane sign-off run | 5909151 |
-| setup and hold, top, extracted | 0 ps | top on the rebuilt lane's views: setup -8.0 ps at SS (3 endpoints), +8.7 ps after the top ECO stage's one swap (a copy; every slack item then passes); hold met at every corner and mode | top spine tree trials, sections 7 and 9; `signoff run` on the top and on the copy | 96a5897 (ECO stage 09105d4) |
+| setup and hold, top, extracted | 0 ps | top on the rebuilt lane's views: setup -8.0 ps at SS (3 endpoints), +8.7 ps after the top ECO stage's one swap (a copy; every slack item then passes); hold met at every corner and mode | top spine tree trials, sections 7 and 9; `signoff run` on the top and on the copy | 96a5897 (ECO stage b41fe9b) |
 | setup and hold, flat over both levels | 0 ps | top on the rebuilt lane's views, before the top's ECO: SS func setup -8.0 ps (the top's 3 endpoints), hold +20.5 ps; FF func hold -5.5 ps (the lane's 2 paths in each lane), setup +171.4 ps; shift mode with every flop clocked: SS met, FF hold -5.5 ps on the same paths | top spine tree trials, section 9; `flat_timing.py --corner SS/FF --mode func/shift` | 96a5897 |
 | insertion delay | 595 ps | 572.4 ps at SS over both levels (lane taps 239.9 to 247.5 ps) | top spine tree trials, section 9 | 96a5897 |
 | skew over both levels | 100 ps | 118.0 ps at SS, 116.8 ps at FF | top spine tree trials, section 9 | 96a5897 |
