@@ -25,9 +25,21 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 2.0 \
+# M8 and M9 carry the four lanes' 243 mW and the spine's 41 mW from the
+# bumps. At a 10.8 um pitch for each rail the top dropped 4.44% on VDD
+# against its 2.5% share, and the strip between the south lanes and the die
+# edge (y 0.54 to 5.05 um) had no VDD strap of M8 that its M5 straps could
+# reach: the nearest one (4.94 to 6.54 um) lay over the lanes' edge, and the
+# strip's cells were fed along their rails from the west. A pitch of 5.4 um
+# puts a strap of each rail over every strip and channel and halves the
+# mesh's resistance; the 1.1 um space keeps the deck's 1 um between long
+# M8 and M9 edges (M8.S.8, M9.S.8). In a probe on the top routed on the
+# rebuilt lane's views, with the grid rebuilt this way and the bumps fed
+# along the straps under their pads (top_bumps.tcl), the drop was 1.19% on
+# VDD and 1.63% on VSS (top power grid record).
+add_pdn_stripe -grid top -layer M8 -width 1.6  -spacing 1.1   -pitch 5.4  -offset 2.0 \
   -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 2.0 \
+add_pdn_stripe -grid top -layer M9 -width 1.6  -spacing 1.1   -pitch 5.4  -offset 2.0 \
   -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
