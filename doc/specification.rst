@@ -1140,6 +1140,19 @@ each rail from the bump list (run record *Top on the routed lane's views*,
 section 5). The lane's sign-off IR check has not run, because the workload
 fails on the routed lane's netlist.
 
+The top routed on the rebuilt lane's views, with the lanes drawing their
+own run's 60.8 mW each, dropped 4.44% on VDD and 3.67% on VSS. Its M8 and
+M9 straps then had a pitch of 10.8 um for each rail, and each bump fed one
+point of each strap under its pad. The worst drop lay in the strip between
+the south lanes and the die edge, whose M5 straps reached no VDD strap of
+M8 east of x = 200 um. The grid now has its M8 and M9 straps, 1.6 um wide,
+at a pitch of 5.4 um for each rail with 1.1 um between them (the deck wants
+1 um between long edges on M8 and M9), so that each strip and channel has a
+strap of each rail, and each bump feeds its straps at points 1.6 um apart
+along its 16 um pad. In a probe on that routed top with its grid rebuilt
+this way, the drop was 1.19% on VDD and 1.63% on VSS (run record *Top
+power grid*).
+
 The flow's own supply analysis in its final report is not used as a figure.
 It runs at SS (0.63 V) with the timer's default activity, on the top's own
 cells only (the lanes are blocks without power in their views), and with

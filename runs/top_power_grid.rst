@@ -79,3 +79,21 @@ and a strap of each rail reaches every strip and channel.
 The doubled stacks through M6 and M7 over the lanes take tracks from the
 top's own routing there; their effect on the top's global route is judged
 on the top's next build.
+
+5. Top global route on the new grid
+===================================
+
+The top was built from synthesis to global route with the new grid, on the
+rebuilt lane's views, in a scratch build folder at four threads
+(``make top-grt`` with ``BUILD`` and ``AIC_LANE_VIEWS`` set; commit
+5d9668d's top scripts with the hook changes of the lane's global route that
+were then uncommitted). Its first route had no overflow (M6 at 4.6% and M7
+at 1.5% of their tracks), no later route ended over capacity, and the
+stage closed at +52.4 ps of setup and +24.0 ps of hold on the router's
+estimate (the flow's closing report), against +53.2 and +19.2 ps on the
+top of commit 96a5897, built on the earlier grid, at the same stage. The
+doubled via stacks cost the top's routing nothing that global routing
+shows; detailed routing has not been run on the new grid. Its tree spreads all sinks over
+123.6 ps at SS on the router's estimate, the hold SRAMs lead their
+registers by 43.6 to 45.7 ps at FF, and the spine's groups sit 0.8 to
+11.6 ps from the lanes' flops after padding.
