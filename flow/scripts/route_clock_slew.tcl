@@ -64,8 +64,10 @@ proc clock_place {inst xy} {
   set master [$inst getMaster]
   set x [expr {[lindex $xy 0] - [$master getWidth] / 2}]
   set y [expr {[lindex $xy 1] - [$master getHeight] / 2}]
-  $inst setLocation $x $y
+  # PLACED first: the route hook holds clock cells FIRM, and odb refuses
+  # to move a FIRM instance (ODB-0359)
   $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
 }
 
 # Clock nets whose worst sink is over the limit, as {net slew} pairs
