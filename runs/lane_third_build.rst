@@ -93,10 +93,137 @@ route was started and stopped. Whether the branch net was long on the
 first route already, or grew in the hook's incremental routes, was not
 read.
 
-4. Open
+4. Why the global route lost the tree
+=====================================
+
+Scratch sessions on the stage's database and on the tree step's database
+(``4_cts.odb``) read the following.
+
+- Bank 5's branch: ``bank_clock_5_1`` stood one row (0.27 um) lower than at
+  the tree step, so the legalization after one of the hook's repairs had
+  moved it, and its input net ``bank_clock_net_5_0`` (77 um between pins)
+  was routed again by an incremental route: its guides ran up to y = 85 um
+  and back, 290 um, on M2 and M3 in one-gcell steps round the congested
+  middle of the lane. No clock net was checked again after the repairs.
+- The worst setup path (-90.2 ps) ended on a net of 12 loads whose last
+  load's gate took 226 ps: a net that a late incremental route (the slew
+  rounds come after the timing repair) had taken round the same area, with
+  no timing repair after it.
+- The first route itself: the flow's slack report after it read -155.7 ps,
+  and the flops spread over 101.8 ps at SS (49.8 ps at the tree step). The
+  overflow that its extra iterations removed lay at x = 50 to 100 um, at
+  and between the two middle bank pairs (iteration 5: 1,386 gcells of
+  horizontal congestion there), where the banks block the horizontal layers.
+- The clock nets routed alone (``set_nets_to_route`` with the 2,721 clock
+  nets, no signal nets) spread the flops over 81.4 ps: the router's layers
+  (M3 at 36 ohm/um for vertical runs, against the M5 of the tree's
+  estimate) cost about 30 ps at the latest flops, and only 6 nets were more
+  than 10 ps slower than on placement parasitics (the worst, an upper net of
+  the register tree, 18.7 ps). The remaining 20 ps of the first route's
+  spread come from detours round the congestion.
+
+A trial that routed the clock nets first and then the signal nets as an
+incremental route stopped with a crash of the router (the signal nets were
+not in its tables after ``set_nets_to_route``), and was not pursued.
+
+5. Trials of the global-route hook
+==================================
+
+Each trial ran the global-route stage on the tree step's database at eight
+threads in a scratch folder, with the hook's scripts copied there. The hook
+reports slack and clock arrivals after each route (SS unless FF is named).
+
+Trial A held the tree's drivers FIRM (clock buffers and gates) and kept the
+hook's order: clock mend, design repair, timing repair, three slew rounds,
+then one more clock mend and timing repair.
+
+==================================  ==============  ===========  ============
+After the route of                  setup WNS (ps)  hold WNS     flops, latest
+                                                    SS / FF      (spread)
+==================================  ==============  ===========  ============
+first route                         -155.7          -21.2/-54.1  363.0 (101.8)
+clock mend (3 rounds)               -155.7          -21.2/-54.1  363.0 (99.1)
+design repair                       -129.7          -21.2/-54.1  363.0 (99.1)
+timing repair                       -67.4           +28.4/+0.7   363.0 (99.1)
+slew round 1                        -268.0          +21.5/-8.7   363.0 (99.1)
+slew round 2                        -92.8           -59.8/-111.6 484.5 (218.2)
+slew round 3                        -80.9           -59.8/-112.3 484.5 (218.2)
+==================================  ==============  ===========  ============
+
+The drivers held, the clock stayed as the mend left it until the second
+slew round; then the flops' latest arrival rose by 121.5 ps. Every route
+from the one after the timing repair on ended over capacity (GRT-0115). The
+setup repair itself had reached +20.0 ps before its route. The trial was
+stopped in its last timing repair.
+
+Trial B also held the registers FIRM. The legalization after the design
+repair then had no room near them, and the incremental route stopped on
+congestion (GRT-0232).
+
+On the first global route database of this build, 79 registers had another
+master than at the tree step (upsized or swapped to another threshold
+voltage by the timing repair) and 8 had moved: each such change marks the
+register's clock net for a new route.
+
+6. Change
+=========
+
+``route_grt_repair.tcl`` now:
+
+- holds the clock tree's buffers and gates FIRM from the first route to
+  the end of the hook, so that no legalization moves them and no
+  incremental route takes their nets again; the mend's own copies and
+  moves are PLACED (``route_clock_slew.tcl`` sets the status before the
+  move, since odb refuses to move a FIRM instance, ODB-0359);
+- keeps the registers out of the repairs (``set_dont_touch`` on
+  ``all_registers -cells`` until the end of the hook), so that no resized or
+  swapped register sends its clock net to a new route; the ECO stage after
+  detailed route still swaps their threshold voltage;
+- runs the design repair for the nets that the timing repair changes in the
+  same incremental session, before their one route, in place of the slew
+  rounds;
+- reports slack and clock arrivals after every route.
+
+7. Trial E
+==========
+
+Trial E ran the hook of section 6 (commit e0c125e) on the tree step's
+database (eight threads, 1 h 47 min).
+
+==================================  ==============  ===========  ============
+After the route of                  setup WNS (ps)  hold WNS     flops, latest
+                                                    SS / FF      (spread)
+==================================  ==============  ===========  ============
+first route                         -155.7          -21.2/-54.1  363.0 (101.8)
+clock mend (2 rounds)               -155.7          -21.2/-54.1  363.0 (99.1)
+design repair                       -126.8          -18.5/-52.7  363.0 (99.1)
+timing repair with its design       -96.8           +26.0/-13.7  363.0 (99.1)
+repair (one route)
+==================================  ==============  ===========  ============
+
+The tree now kept the arrivals that the mend left through every later
+route (banks at 204.3 to 284.8 ps at SS), and two clock nets were over
+50 ps at the end. The banks lead their input registers by 12.9 ps (bank 5)
+to 107.2 ps (bank 2) at FF, where the tree step had 43.3 to 48.1 ps: the
+first route made bank 2's registers late and bank 5's branch slow. The setup repair reached +21.0 ps before its route, and
+596 hold buffers went in. The route after it ended over capacity
+(GRT-0115), and two endpoints miss by more than 30 ps (TNS -599.2 ps at
+SS): the worst, ``u_readout.llr_data[35]``, through a wire-length buffer of
+the last design repair (``wire34167``, BUFx16f) whose net the route took
+round the congestion, 61.8 fF and 418 ps into its one load, with its launch
+clock 74.8 ps later than its capture. Hold at FF misses by 13.7 ps (TNS
+-52.9 ps).
+
+A trial E2 adds one setup repair and route after that route; it was
+started at the end of this session and is not recorded here.
+
+8. Open
 =======
 
-The bank branches' routes at global route (their guide lengths on the
-first route and after each incremental route), then global route again,
-detailed route, the ECO, finish, views and the lane's sign-off, and then the
-top on its views.
+- The lane's congestion round the middle bank pairs, which the first route
+  already pays for with 50 ps of flop spread and the incremental routes
+  with detours; a cure belongs to placement or the floorplan (the band
+  between the bank rows and the banks' pin fronts).
+- Global route again with the hook's last setup pass if trial E2 holds,
+  then detailed route (about 2 h 15 min, 33.5 GB at eight threads), the
+  ECO, finish, views and the lane's sign-off, and then the top on its views.

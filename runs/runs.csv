@@ -62,3 +62,8 @@ top_rb_route,96a5897,aic,detailed route on the rebuilt lane's views (1 h 29 min 
 top_rb_eco,b41fe9b,aic,ECO on a copy of the routed top (1 threshold-voltage swap; every slack item of the sign-off run passes),0.0087,0.0,0.0058,,,,,top_tree_trial.rst
 rebuild3_cts_lane,701e5a1,aic_lane,tree step of the third build (strap at the bank backs; bank branches; 14006 hold buffers; banks lead 43.3-48.1 ps at FF),0.0244,0.0,-0.0469,,,,,lane_third_build.rst
 rebuild3_grt_lane,701e5a1,aic_lane,global route of the third build (clock slew mend 21 -> 0 nets; bank 5 clock 366.2 ps at FF through its branch; detailed route stopped),-0.0902,-11.7517,-0.1430,,,,,lane_third_build.rst
+top_ir_probe_feed,96a5897,aic,IR probe on the routed top: bumps fed along the straps under each pad (VDD 3.52% / VSS 2.81%),,,,,,,,top_power_grid.rst
+top_ir_probe_grid,5d9668d,aic,IR probe on the routed top with M8 and M9 at a 5.4 um pitch and the bumps fed along the pads (VDD 1.19% / VSS 1.63%),,,,,,,,top_power_grid.rst
+top_grid_grt,5d9668d,aic,global route on the new grid (rebuilt lane's views; scratch; 4 threads),0.0524,0.0,0.0240,0,,,,top_power_grid.rst
+rebuild3_grt_trial_a,b631f8a,aic_lane,global route trial A on uncommitted hook changes (tree's drivers FIRM; slew rounds; stopped in its last repair),-0.0809,-8.1263,-0.1123,,,,,lane_third_build.rst
+rebuild3_grt_trial_e,e0c125e,aic_lane,global route trial E (tree's drivers FIRM; register masters out of the repairs; one route after the timing repair; flops spread 99.1 ps at SS),-0.0968,-0.5992,-0.0137,,,,,lane_third_build.rst

@@ -31,10 +31,21 @@ over both levels meets insertion (572.4 ps) and tap spread, and misses skew
 (118.0 ps) and the spine offset. Changes for the lane's IR drop ([Lane power
 grid at the bank backs](runs/lane_power_grid.rst)) and clock slew at both
 levels ([Lane clock slew and congested routes](runs/lane_clock_slew.rst))
-are in a third lane build ([Lane third build](runs/lane_third_build.rst)),
-whose global route left bank 5's clock 110 ps behind its registers through
-its branch and setup at -90.2 ps, so it did not go on to detailed routing;
-the top is built again on the final lane's views.
+are in a third lane build ([Lane third build](runs/lane_third_build.rst)).
+Its global route lost the tree's balance to routes round the congested
+middle bank pairs: the first route spread the flops over 101.8 ps at SS
+(49.8 ps at the tree step), and the hook's later incremental routes took
+clock and signal nets round the same area again. The hook now holds the
+tree's drivers in place, keeps the registers' masters out of its repairs
+and routes the timing repair's nets once; its trial is in that record, and
+the lane has not yet been routed from it. The top's IR drop came from its
+grid, not from the wire buffers: the strip along the south edge had no VDD
+strap of M8 within reach east of x = 200 um. The top grid now has M8 and M9
+at a 5.4 um pitch for each rail and the bumps feed their straps along the
+pad; a probe on the routed top read 1.19% VDD and 1.63% VSS against 2.5%,
+and the top built to global route on the new grid had no overflow
+([Top power grid](runs/top_power_grid.rst)). The top is built again on the
+final lane's views.
 
 ## Targets and measured results
 
@@ -59,7 +70,7 @@ records are [Lane routed to GDS](runs/lane_route.rst) (lane routed) and
 | hold buffers, SLVT share | 10% of area, 28% of cells | rebuilt lane 7.61% of area (15,241 buffers), 7.38% SLVT; top on the rebuilt lane's views 7.88% of area (5,798 buffers), 1.73% SLVT | `cell_shares.py` on each level's `6_final.odb` | 5909151; 96a5897 |
 | channel width | 12 um | 11.83 um between the lane rows | `channels.py` on the top's `6_final.odb` | 96a5897 |
 | die outline, top | about 1.2:1 | 439.128 x 366.930 um, 1.20:1 | block specification, section 14.3 | |
-| static IR drop | 2.5% top, 0.5% lane | top on the rebuilt lane's views: 4.44% (a pile of wire-length buffers by the south edge); rebuilt lane: 0.68% (21 points at row ends beside the banks), 0.42% in a probe with the new strap pair | top spine tree trials, section 7; [Lane power grid at the bank backs](runs/lane_power_grid.rst) | 96a5897; 5909151; 18c705f |
+| static IR drop | 2.5% top, 0.5% lane | top on the rebuilt lane's views: 4.44% (strip along the south edge without a VDD strap of M8 in reach); 1.19% VDD and 1.63% VSS in a probe on that top with the new grid and feed; rebuilt lane: 0.68% (21 points at row ends beside the banks), 0.42% in a probe with the new strap pair | top spine tree trials, section 7; [Top power grid](runs/top_power_grid.rst); [Lane power grid at the bank backs](runs/lane_power_grid.rst) | 96a5897; 5d9668d; 5909151; 18c705f |
 | equivalence, routed lane | every register equal | rebuilt lane: equiv, rtl and gatesim pass | lane sign-off run on the rebuilt lane | 5909151 |
 | size | cells setting of the locked limits: 48,000 lane, 28,000 top, synthesized at most 1.5 times that | lane 68,059 synthesized, 79,595 routed without fill and taps; top 28,129 synthesized | [Bank queue head and accept timing](runs/queue_timing.rst), lane routed, [First placement of both levels](runs/placement.rst) | |
 | scan chains | every flop on a chain | rebuilt lane: 4 chains of 4,590, 4,590, 4,590 and 4,591 flops shifted clean through `6_final.odb`; 20 chains shifted clean through the top routed on the rebuilt lane's views (`scan_shift.sh`) | lane rebuild; top spine tree trials, section 7 | 5909151; 96a5897 |
@@ -83,19 +94,22 @@ The open items are these.
   on 316 pins and the capacitance limit on 2, clock slew on 24 pins at TT,
   and IR drop (0.68% against 0.5%, at row ends beside the banks). Its banks
   0, 1 and 4 lead by 18.4 to 33.8 ps at FF, against 40 to 50. A third lane
-  build carries the fixes (bank branches, slew rounds, clock slew mend, the
-  strap pair at the banks' backs, the ECO's hold swaps); its tree step put
-  every bank at 43.3 to 48.1 ps at FF, but at its global route bank 5's
-  clock came 366.2 ps at FF through the last stage of its branch (254.6 ps
-  on a 50.3 fF net), setup read -90.2 ps and hold -143.0 ps at FF, and it
-  was stopped before detailed routing ([Lane third build](runs/lane_third_build.rst)).
+  build carries the fixes (bank branches, clock slew mend, the strap pair
+  at the banks' backs, the ECO's hold swaps). Its global route spreads the
+  flops over about 100 ps at SS against 49.8 ps at the tree step, from
+  routes round the congested middle bank pairs; with the hook's new holds
+  (trial E) the tree kept that state through the repairs, and the stage
+  ended at -96.8 ps setup on two endpoints (a wire-buffer net routed round
+  the congestion) and -13.7 ps hold at FF, so it has not gone on to
+  detailed routing ([Lane third build](runs/lane_third_build.rst),
+  sections 4 to 7).
 - The top routed on the rebuilt lane's views misses setup by 8.0 ps on three
   endpoints (its new ECO stage mends them in a copy), clock slew on 23 pins
   (the route hook now mends clock nets), the slew limit on 12 pins and the
-  IR drop (4.44% against 2.5%) at a pile of 125 wire-length buffers on the
-  `g_link[2]` LLR data nets in the south channel, whose buffers the top's
-  slew repair places at the same distance along the channel; no change for
-  the pile has been made. The top is built again on the third lane's views.
+  IR drop (4.44% against 2.5%). The IR drop's cause was the grid (the strip
+  along the south edge had no VDD strap of M8 within reach), and the new
+  grid passed in a probe (1.19% and 1.63%); it enters with the top's next
+  build, on the third lane's views.
 - Flat timing over both levels misses skew (118.0 ps against 100) and the
   spine offset (26 to 46 ps against 20), and hold at FF by the lane's own
   5.5 ps in each lane.
