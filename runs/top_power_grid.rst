@@ -97,3 +97,17 @@ shows; detailed routing has not been run on the new grid. Its tree spreads all s
 123.6 ps at SS on the router's estimate, the hold SRAMs lead their
 registers by 43.6 to 45.7 ps at FF, and the spine's groups sit 0.8 to
 11.6 ps from the lanes' flops after padding.
+
+6. Top routed on the new grid
+=============================
+
+The same scratch build went on to detailed route, the ECO stage and finish
+(``make top-final``, eight threads): detailed route ended with no violation
+in 1 h 40 min (19.4 GB), and the final report read +22.0 ps setup and
++15.2 ps hold. ``signoff run signoff/aic.toml --only ir,routing`` on it, from
+a scratch checkout of commit 5f2358c whose build folder held this top and
+the rebuilt lane's views and sign-off run, passed routing (no rule
+violation, open or short) and read 1.191% on VDD and 1.634% on VSS against
+2.5%, as the probe did. Its IR items fail only on the pending row, which
+stays until the top of record is built on the new grid. DRC, LVS and the
+other checks were not run on this build.

@@ -42,8 +42,8 @@ the lane has not yet been routed from it. The top's IR drop came from its
 grid, not from the wire buffers: the strip along the south edge had no VDD
 strap of M8 within reach east of x = 200 um. The top grid now has M8 and M9
 at a 5.4 um pitch for each rail and the bumps feed their straps along the
-pad; a probe on the routed top read 1.19% VDD and 1.63% VSS against 2.5%,
-and the top built to global route on the new grid had no overflow
+pad; a top built on the new grid in a scratch folder routed with no
+violation and passed the IR check at 1.19% VDD and 1.63% VSS against 2.5%
 ([Top power grid](runs/top_power_grid.rst)). The top is built again on the
 final lane's views.
 
