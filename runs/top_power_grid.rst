@@ -86,8 +86,8 @@ on the top's next build.
 The top was built from synthesis to global route with the new grid, on the
 rebuilt lane's views, in a scratch build folder at four threads
 (``make top-grt`` with ``BUILD`` and ``AIC_LANE_VIEWS`` set; commit
-5d9668d's top scripts with the hook changes of the lane's global route that
-were then uncommitted). Its first route had no overflow (M6 at 4.6% and M7
+5d9668d's top scripts with the change to ``route_clock_slew.tcl`` that
+entered in commit e0c125e). Its first route had no overflow (M6 at 4.6% and M7
 at 1.5% of their tracks), no later route ended over capacity, and the
 stage closed at +52.4 ps of setup and +24.0 ps of hold on the router's
 estimate (the flow's closing report), against +53.2 and +19.2 ps on the
@@ -105,7 +105,7 @@ The same scratch build went on to detailed route, the ECO stage and finish
 (``make top-final``, eight threads): detailed route ended with no violation
 in 1 h 40 min (19.4 GB), and the final report read +22.0 ps setup and
 +15.2 ps hold. ``signoff run signoff/aic.toml --only ir,routing`` on it, from
-a scratch checkout of commit 5f2358c whose build folder held this top and
+a scratch checkout of commit 6f660d6 whose build folder held this top and
 the rebuilt lane's views and sign-off run, passed routing (no rule
 violation, open or short) and read 1.191% on VDD and 1.634% on VSS against
 2.5%, as the probe did. Its IR items fail only on the pending row, which
