@@ -141,6 +141,15 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $max_wire_um -verbose
 reroute_changed congestion_post_repair_timing
+
+# Last setup pass: on the third lane build the route above took a net of
+# the design repair's wire buffers round the middle banks (418 ps into its
+# load, -96.8 ps at SS, TNS -599 ps on few endpoints). One setup repair of
+# the nets that the route left slow, with its own route, took setup to
+# +21.0 ps at SS (lane third build record, trial E2).
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+reroute_changed congestion_setup_last
 release_clock_cells $clock_cells_held
 utl::info FLW 968 "Clock slew at the end: [llength [slow_clock_nets $clock_slew_limit_ps]] nets over $clock_slew_limit_ps ps."
 
