@@ -214,8 +214,14 @@ round the congestion, 61.8 fF and 418 ps into its one load, with its launch
 clock 74.8 ps later than its capture. Hold at FF misses by 13.7 ps (TNS
 -52.9 ps).
 
-A trial E2 adds one setup repair and route after that route; it was
-started at the end of this session and is not recorded here.
+Trial E2 added one setup repair and its route after that route (the
+hook of commit d99b703, the same code with its comment; eight threads,
+1 h 42 min). After it: setup +21.0 ps at SS (TNS 0), hold +21.6 ps at SS
+and -13.7 ps at FF (TNS -58.1 ps), the flops and banks as in trial E (flop
+spread 99.1 ps at SS, bank leads 12.9 to 107.2 ps at FF), two clock nets
+over 50 ps, and the last route again ended over capacity (GRT-0115). Its
+database was adopted as the third build's global-route stage (its build
+folder's route key written for d99b703); detailed routing has not started.
 
 8. Open
 =======
@@ -224,6 +230,8 @@ started at the end of this session and is not recorded here.
   already pays for with 50 ps of flop spread and the incremental routes
   with detours; a cure belongs to placement or the floorplan (the band
   between the bank rows and the banks' pin fronts).
-- Global route again with the hook's last setup pass if trial E2 holds,
-  then detailed route (about 2 h 15 min, 33.5 GB at eight threads), the
-  ECO, finish, views and the lane's sign-off, and then the top on its views.
+- Detailed route from trial E2's global route (about 2 h 15 min, 33.5 GB
+  at eight threads), the ECO (its hold swaps for the -13.7 ps at FF),
+  finish, views and the lane's sign-off, and then the top on its views.
+  The flop spread (99.1 ps) and the bank leads of banks 2 and 5 miss the
+  plan there.

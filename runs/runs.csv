@@ -68,3 +68,4 @@ top_grid_grt,5d9668d,aic,global route on the new grid (rebuilt lane's views; scr
 rebuild3_grt_trial_a,b631f8a,aic_lane,global route trial A on uncommitted hook changes (tree's drivers FIRM; slew rounds; stopped in its last repair),-0.0809,-8.1263,-0.1123,,,,,lane_third_build.rst
 rebuild3_grt_trial_e,e0c125e,aic_lane,global route trial E (tree's drivers FIRM; register masters out of the repairs; one route after the timing repair; flops spread 99.1 ps at SS),-0.0968,-0.5992,-0.0137,,,,,lane_third_build.rst
 top_grid_route,6f660d6,aic,scratch top on the new grid: detailed route 0 violations (1 h 40 min; 19.4 GB); ECO; sign-off ir 1.191% VDD / 1.634% VSS and routing pass,0.0220,0.0,0.0152,0,0,,,top_power_grid.rst
+rebuild3_grt_trial_e2,d99b703,aic_lane,global route trial E2 (trial E plus one setup repair and route; adopted as the third build's global route),0.0210,0.0,-0.0137,,,,,lane_third_build.rst

@@ -100,9 +100,10 @@ The open items are these.
   routes round the congested middle bank pairs; with the hook's new holds
   (trial E) the tree kept that state through the repairs, and the stage
   ended at -96.8 ps setup on two endpoints (a wire-buffer net routed round
-  the congestion) and -13.7 ps hold at FF, so it has not gone on to
-  detailed routing ([Lane third build](runs/lane_third_build.rst),
-  sections 4 to 7).
+  the congestion); one more setup pass after that route (trial E2,
+  d99b703) closed the stage at +21.0 ps setup at SS and -13.7 ps hold at
+  FF, and detailed routing starts from it
+  ([Lane third build](runs/lane_third_build.rst), sections 4 to 8).
 - The top routed on the rebuilt lane's views misses setup by 8.0 ps on three
   endpoints (its new ECO stage mends them in a copy), clock slew on 23 pins
   (the route hook now mends clock nets), the slew limit on 12 pins and the
