@@ -223,15 +223,74 @@ over 50 ps, and the last route again ended over capacity (GRT-0115). Its
 database was adopted as the third build's global-route stage (its build
 folder's route key written for d99b703); detailed routing has not started.
 
-8. Open
-=======
+8. Detailed route
+=================
+
+Detailed routing from the adopted global route (``make lane-route`` in the
+build folder, eight threads) took 2 h 15 min with a peak of 33.8 GB and
+ended with no violation. The violations after each pass were:
+
+.. code-block:: text
+
+   49751 12485 10532 1033 252 117 35 26 26 4 3 1 1 1 1 0
+
+The ECO stage's first report on the extracted routing read:
+
+=====================================  ================  ================
+Item                                   Global route      Detailed route
+                                       (trial E2)        (extracted)
+=====================================  ================  ================
+setup WNS at SS                        +21.0 ps          +1.7 ps
+hold WNS at SS / FF                    +21.6 / -13.7     +21.6 / -8.7
+hold TNS at FF                         -58.1 ps          -17.5 ps
+flops at SS, min to max (spread)       (99.1)            251.1 to 349.6
+                                                         (98.5)
+flops at FF, min to max (spread)       --                165.8 to 259.8
+                                                         (94.0)
+bank leads at FF                       12.9 to 107.2     14.6 to 103.8
+=====================================  ================  ================
+
+Setup came out 19.3 ps worse than on the router's estimate, where the
+rebuilt lane had gained. The bank leads at FF were 35.9, 44.0, 103.8,
+61.9, 32.6, 14.6, 52.8 and 51.4 ps for banks 0 to 7, so banks 2, 3 and 5
+miss the plan's 40 to 50 ps, and banks 0, 4, 6 and 7 lie just outside it.
+
+9. ECO
+======
+
+With its 2 ps margin the ECO stage swapped six launching flops to RVT, and
+one endpoint under the margin had no cell left to swap. The final report
+then read -0.4 ps at FF. With a margin of 5 ps (``eco_vt.tcl``), the stage
+swapped 24 cells (18 flops, 5 BUFx2 and 1 BUFx6f, all to RVT) for the 27
+endpoints under 5 ps, and the final report read:
+
+.. code-block:: text
+
+   [INFO FLW-0924] slow: setup WNS 1.7 ps, TNS 0.0 ps, hold WNS 31.7 ps, TNS 0.0 ps
+   [INFO FLW-0924] fast: setup WNS 274.2 ps, TNS 0.0 ps, hold WNS -0.4 ps, TNS -0.4 ps
+
+The one miss is ``g_stream[1].u_coalescer.send_data[6]`` to
+``g_bank[3].u_bank.u_queue.g_slot[9].stored[6]`` at FF. Its launching flop
+is RVT after the swaps and its one gate (INVx3) is RVT, so no swap is left
+on the path. Its capture clock comes through a slot clock net with 42.4 ps
+of wire and a slew of 127 ps at FF. A hold buffer there needs a routed ECO,
+which the stage does not make, and the miss is listed. The next endpoints
+read +2.2 and +4.1 ps.
+
+A scratch session that read the final SPEF once for both corners, instead
+of once for each as the flow's report does, ordered the hold paths at FF
+differently (worst +0.2 ps, ``g_bank[4]`` SRAM inputs, with the path above
+at +1.1 ps), so hold at FF is judged only on reads for each corner.
+
+10. Open
+========
 
 - The lane's congestion round the middle bank pairs, which the first route
-  already pays for with 50 ps of flop spread and the incremental routes
-  with detours; a cure belongs to placement or the floorplan (the band
-  between the bank rows and the banks' pin fronts).
-- Detailed route from trial E2's global route (about 2 h 15 min, 33.5 GB
-  at eight threads), the ECO (its hold swaps for the -13.7 ps at FF),
-  finish, views and the lane's sign-off, and then the top on its views.
-  The flop spread (99.1 ps) and the bank leads of banks 2 and 5 miss the
-  plan there.
+  already pays for with flop spread and the incremental routes with
+  detours; a cure belongs to placement or the floorplan (the band between
+  the bank rows and the banks' pin fronts).
+- The tree is balanced on an M5 estimate while the router takes most of
+  its vertical wire on M3 (lane clock wire estimate record).
+- The hold miss of section 9 at -0.4 ps.
+- The flop spread (98.5 ps) and the bank leads of banks 2, 3 and 5 miss
+  the plan.

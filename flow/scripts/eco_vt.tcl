@@ -122,7 +122,9 @@ proc repair_hold_vt {corner margin setup_room rounds} {
 # (+3.9 ps). A scratch session once read a worst setup slack of -400.6 ps
 # after such swaps, with report_worst_slack -max after a -min report, that
 # no path report showed, so the sign-off run on the applied swaps judges.
-repair_hold_vt fast 2.0 40.0 10
+# The margin is 5 ps, so that the endpoints just above the limit at FF
+# keep some room at sign-off, whose extraction is its own.
+repair_hold_vt fast 5.0 40.0 10
 
 # The swaps are written out and applied to the routed database in a
 # session of its own (eco_apply.py). In this session the incremental

@@ -1,0 +1,69 @@
+=====================================
+Lane clock wire estimate
+=====================================
+
+1. Cause
+========
+
+The lane's tree is built and balanced on a clock wire estimate of M5
+(``set_wire_rc -clock -layer M5`` in ``lane_rc.tcl``, 19.3 ohm/um). The
+global router takes the clock nets on M3 to M5, and the rebuilt lane's
+routed database (``6_final.odb``, commit 5909151) carries its clock wire on
+these layers:
+
+=======  =============  ===============
+Layer    Length (um)    Resistance
+=======  =============  ===============
+M2       21,108         46.2 ohm/um
+M3       44,169         36.3 ohm/um
+M4       23,517         20.3 ohm/um
+M5        9,610         19.3 ohm/um
+=======  =============  ===============
+
+The M2 length is the pins' access (about one micron a sink). Of the
+vertical wire, 82% is on M3, at nearly twice the resistance that the tree
+was balanced with. The third build's global route (trial E2) shows the same
+shares in its guides. The first route then spreads the flops from 49.8 ps
+(tree step) to 101.8 ps at SS, and moves their mean from 269.6 to 296.4 ps
+(lane third build record, section 4).
+
+2. Probe
+========
+
+The tree step of the third build was run again on its placement
+(``3_place.odb``) with the clock estimate on the router's layers,
+``set_wire_rc -clock -layers {M4 M3}`` (M4 for horizontal runs, M3 for
+vertical), and then its first global route alone, with the lane's route
+rules and no repair. A second session ran the same first route on the
+third build's own tree step for comparison. Both ran in scratch folders
+at four threads. Figures are at SS unless FF is named.
+
+=====================================  ================  ================
+Item                                   Third build       Probe
+                                       (M5 estimate)     (M4/M3 estimate)
+=====================================  ================  ================
+tree step: flops, min to max           242.9 to 292.7    273.2 to 322.5
+  (spread)                             (49.8)            (49.3)
+tree step: hold buffers                14,006            10,717
+tree step: setup / hold WNS at SS      +24.4 / -20.8     +29.5 / -19.3
+first route: flops, min to max        261.2 to 363.0    277.8 to 389.3
+  (spread)                             (101.8)           (111.5)
+first route: flop mean                 296.4             311.2
+first route: flops' 99th percentile    342.3             340.9
+first route: flops over 340 ps         247               260
+first route: banks at SS (spread)      204.3 to 284.8    213.6 to 256.7
+                                       (80.4)            (43.0)
+first route: setup / hold WNS at SS    -155.7 / -21.2    -132.7 / -48.6
+first route: hold WNS at FF            -54.1             -77.4
+=====================================  ================  ================
+
+On the probe's first route only two flops come after 350 ps: one on
+``clknet_leaf_296_clk_regs`` (389.3 ps) and one on a slot clock leaf of
+bank 6 (371.4 ps). Without them the flops spread over 71.7 ps (277.8 to
+349.5 ps). On the third build's first route 677 flops came after 330 ps,
+nearly all on bank 2's gated clocks (its slot, fetch, sum and command
+clocks), up to 363.0 ps, and the global-route hook's clock mend did not
+reach them (trial E2: 99.1 ps after the mend). The hook's mend splits or
+moves the drivers of clock nets over 50 ps on the router's estimate, and
+``clknet_leaf_296_clk_regs`` was the first net it mended in the third
+build (104.7 ps, seven sinks over 51.9 um).
