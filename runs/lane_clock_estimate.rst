@@ -67,3 +67,33 @@ reach them (trial E2: 99.1 ps after the mend). The hook's mend splits or
 moves the drivers of clock nets over 50 ps on the router's estimate, and
 ``clknet_leaf_296_clk_regs`` was the first net it mended in the third
 build (104.7 ps, seven sinks over 51.9 um).
+
+3. Global-route stage on the probe's tree
+=========================================
+
+The lane's global-route stage (``make lane-route`` up to global route,
+with the hook of commit d99b703) was then run on the probe's tree step, at
+four threads. Its first route ended with 170 gcells over after its 30
+extra iterations (162 on M4), where the third build's ended with none. The
+flow's incremental route for the power recovery then ended over capacity as
+well, and its estimate after the antenna step stopped the stage:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   estimate_parasitics -global_routing
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+A second run with the antenna step skipped (``SKIP_ANTENNA_REPAIR=1``)
+stopped at the same estimate, so it is the incremental route that ends
+over capacity which leaves the estimate no routes. The hook therefore did
+not run, and the stage's figures on the probe's tree are not known. The probe's tree had 3,289 fewer hold buffers, so the
+overflow comes from where the cells went, which was not read.
+
+4. Open
+=======
+
+- The clock estimate on the router's layers, for the lane's next build
+  from its tree step, with the first route's overflow cured first.
+- The two outlying nets of section 2 are mended by the hook only if it
+  runs, and the bank leads after the mend are not known.

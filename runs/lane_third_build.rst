@@ -282,7 +282,68 @@ of once for each as the flow's report does, ordered the hold paths at FF
 differently (worst +0.2 ps, ``g_bank[4]`` SRAM inputs, with the path above
 at +1.1 ps), so hold at FF is judged only on reads for each corner.
 
-10. Open
+10. Sign-off
+============
+
+The lane's sign-off run (``signoff run signoff/aic_lane.toml -j 3``, on the
+final database of section 9) gave:
+
+==============  =======================================================
+Check           Result
+==============  =======================================================
+lock, design,   pass
+equiv, rtl,
+gatesim, lvs,
+drc, bench,
+coverage,
+power, routing,
+placement,
+grid, macros,
+crossings, sdc
+ir              0.36% VDD, 0.38% VSS against 0.5% (the rebuilt lane
+                read 0.68%): the strap pair at the east banks' backs
+clocks          every item passes (24 pins over 60 ps on the rebuilt
+                lane)
+electrical      153 pins over the slew limit at SS, 84 at TT, 73 at FF
+slack           hold -4.7 ps at FF in both modes, 5 endpoints
+==============  =======================================================
+
+The pending rows of the clock and IR items were then stale, which the run
+reports as a failure of each item; they are removed.
+
+Slew. The worst pins are ``place12384/A`` (1.322 ns at SS against
+0.32 ns) and the D pins of bank 2's slot registers (1.301 ns), and most of
+the 153 lie on the coalescers' broadcast nets to the eight banks' queue
+slots (``stored[6]`` of slots 2 and 10, ``stored[64]`` of slots 5 and 13
+in every bank, 0.69 to 0.72 ns). The repair at global route bounds slew
+with a 20% margin on the router's estimate, and these nets came out at two
+to four times the limit after detailed routing through the congested
+middle of the lane.
+
+Hold. Four of the five misses start at an input port: ``llr_credit``
+(-4.7 ps), ``llr_start`` (-4.6 ps), ``rst_n`` (-3.4 ps) and ``scan_in[2]``
+(-0.1 ps). The fifth is the path of section 9 at -0.4 ps, as in the
+flow. The SDC takes the register nearest the mean
+clock arrival as the ports' reference (``at_mean_arrival``). The flow
+picks it when the tree step reads the SDC again and keeps that register in
+every SDC it writes, and after routing the register
+(``g_bank[2].u_bank.u_queue.g_slot[1].stored[55]``) sits in bank 2's late
+group, 200.0 ps at FF, where sign-off picks a register at 181.7 ps. The
+flow therefore read these inputs' hold about 18 ps better than sign-off:
+
+.. code-block:: text
+
+   flow, final:  200.0249  clock network delay (propagated)   -45.0  input external delay   slack  13.6294
+   sign-off:     0.1817 ... g_slot[12].stored[1]$_DFF_P_/CLK    -0.0450 input external delay  slack  -0.0047
+
+An ECO session on a copy of the routed database that read the SDC again
+after extraction found 33 endpoints under its 5 ps margin (27 before),
+swapped 29 cells and still read -3.1 ps at FF, with 8 endpoints under the
+margin and no cell left to swap on them. The ports' hold therefore needs
+the reference read again before the hold repair at global route, not only
+in the ECO. The ECO stage is unchanged in this build.
+
+11. Open
 ========
 
 - The lane's congestion round the middle bank pairs, which the first route
@@ -291,6 +352,8 @@ at +1.1 ps), so hold at FF is judged only on reads for each corner.
   the bank rows and the banks' pin fronts).
 - The tree is balanced on an M5 estimate while the router takes most of
   its vertical wire on M3 (lane clock wire estimate record).
-- The hold miss of section 9 at -0.4 ps.
+- The hold misses of sections 9 and 10 (-0.4 ps inside the lane, -4.7 ps
+  at the inputs).
+- The 153 slew pins of section 10.
 - The flop spread (98.5 ps) and the bank leads of banks 2, 3 and 5 miss
   the plan.

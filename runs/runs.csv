@@ -69,3 +69,5 @@ rebuild3_grt_trial_a,b631f8a,aic_lane,global route trial A on uncommitted hook c
 rebuild3_grt_trial_e,e0c125e,aic_lane,global route trial E (tree's drivers FIRM; register masters out of the repairs; one route after the timing repair; flops spread 99.1 ps at SS),-0.0968,-0.5992,-0.0137,,,,,lane_third_build.rst
 top_grid_route,6f660d6,aic,scratch top on the new grid: detailed route 0 violations (1 h 40 min; 19.4 GB); ECO; sign-off ir 1.191% VDD / 1.634% VSS and routing pass,0.0220,0.0,0.0152,0,0,,,top_power_grid.rst
 rebuild3_grt_trial_e2,d99b703,aic_lane,global route trial E2 (trial E plus one setup repair and route; adopted as the third build's global route),0.0210,0.0,-0.0137,,,,,lane_third_build.rst
+rebuild3_route,47beb41,aic_lane,"third build: detailed route from trial E2 0 violations (2 h 15 min, 33.8 GB, 8 threads), ECO 24 swaps (hold margin 5 ps), final",0.0017,0.0,-0.0004,0,0,20481,91972,lane_third_build.rst
+clock_estimate_probe,47beb41,aic_lane,"tree step on M4/M3 clock wire estimate and first route (scratch, 4 threads); global-route stage stopped on EST-0005 after 170 gcells over",,,,170,,,,lane_clock_estimate.rst

@@ -15,37 +15,31 @@ The picture is the top routed on the rebuilt lane's views
 ([Top spine tree trials](runs/top_tree_trial.rst), section 6), with each
 lane shown as its abstract.
 
-**Status: not signed off.** The lane has been rebuilt from synthesis and
-routed to GDS with no router violation ([Lane rebuilt from RTL](runs/lane_rebuild.rst)).
-Its sign-off run passes equivalence, the RTL check, gate-level simulation,
-power, LVS, bench and coverage, and misses hold by 5.5 ps at FF on two
-paths, the slew limit on 316 pins, the clock slew on 24 pins and the IR
-drop (0.68% against 0.5%). The top has been routed on the rebuilt lane's
-views with no router violation and signed off (top spine tree trials,
-sections 7 to 9): hold met at every corner, setup -8.0 ps on three
-endpoints, which the top's new ECO stage mends (+8.7 ps, and every slack
-item passes, in a copy); LVS, DRC, equivalence and the RTL check pass; port skew
-is met; 23 clock-slew pins, 12 slew pins and the IR drop (4.44% against
-2.5%, at a pile of wire-length buffers by the south edge) miss. Flat timing
-over both levels meets insertion (572.4 ps) and tap spread, and misses skew
-(118.0 ps) and the spine offset. Changes for the lane's IR drop ([Lane power
-grid at the bank backs](runs/lane_power_grid.rst)) and clock slew at both
-levels ([Lane clock slew and congested routes](runs/lane_clock_slew.rst))
-are in a third lane build ([Lane third build](runs/lane_third_build.rst)).
-Its global route lost the tree's balance to routes round the congested
-middle bank pairs: the first route spread the flops over 101.8 ps at SS
-(49.8 ps at the tree step), and the hook's later incremental routes took
-clock and signal nets round the same area again. The hook now holds the
-tree's drivers in place, keeps the registers' masters out of its repairs
-and routes the timing repair's nets once; its trial is in that record, and
-the lane has not yet been routed from it. The top's IR drop came from its
-grid, not from the wire buffers: the strip along the south edge had no VDD
-strap of M8 within reach east of x = 200 um. The top grid now has M8 and M9
-at a 5.4 um pitch for each rail and the bumps feed their straps along the
-pad; a top built on the new grid in a scratch folder routed with no
-violation and passed the IR check at 1.19% VDD and 1.63% VSS against 2.5%
-([Top power grid](runs/top_power_grid.rst)). The top is built again on the
-final lane's views.
+**Status: not signed off.** The lane has been built a third time (tree
+step, global route, detailed route with no router violation, ECO, GDS and
+views; [Lane third build](runs/lane_third_build.rst)). Its sign-off run
+passes every check but two: hold at FF misses by 4.7 ps on five endpoints,
+four of them input ports whose budgets the flow read against a reference
+register that routing had made late, and 153 pins miss the slew limit on
+the coalescers' broadcast nets, which detailed routing took through the
+congested middle of the lane. The IR drop (0.36% against 0.5%) and the
+clock checks now pass. The lane's flops spread over 98.5 ps at SS after
+routing, against 49.8 ps at the tree step, so skew over both levels and
+three bank leads miss; the tree is balanced on an M5 wire estimate while
+the router takes most of the clock's vertical wire on M3, and a tree step
+balanced on M4 and M3 kept the flops within 71.7 ps at the first route
+apart from two nets that the hook mends ([Lane clock wire
+estimate](runs/lane_clock_estimate.rst)). The top of record is still the
+one routed on the rebuilt lane's views ([Top spine tree
+trials](runs/top_tree_trial.rst), sections 7 to 9): setup -8.0 ps on three
+endpoints (its ECO stage mends them in a copy), 23 clock-slew pins, 12 slew
+pins and IR drop 4.44% against 2.5%. The top grid has since been changed
+(M8 and M9 at a 5.4 um pitch for each rail, bumps feeding their straps
+along the pad), and a top on the new grid passed the IR check at 1.19% and
+1.63% ([Top power grid](runs/top_power_grid.rst)). The top is being built
+again on the third lane's views with the new grid.
+
+![routed lane of the third build: eight banks in two rows of four, the logic between them](runs/aic_lane_third.png)
 
 ## Targets and measured results
 
@@ -59,29 +53,29 @@ records are [Lane routed to GDS](runs/lane_route.rst) (lane routed) and
 | throughput, data phase | 1000 RE per kcycle | 1000 in the workload and aligned runs | [Bank queue head and accept timing](runs/queue_timing.rst); `signoff run ... --only lock,design,bench` passes again | f196b06 |
 | first LLR after start | 9 cycles at most | 8 | same | f196b06 |
 | bench, coverage, mutants | all items; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels; coverage 99.50% and 99.08% (top), 99.42% and 99.09% (lane); mutants 28 and 18 (top), 28 and 20 (lane) | `signoff run ... --only lock,design,bench,coverage,mutants` | f196b06 (coverage figures 9860001) |
-| setup and hold, lane, extracted | 0 ps | rebuilt lane: setup met at SS (+3.9 ps in the flow after 34 threshold-voltage swaps), hold -5.5 ps at FF on 2 endpoints | [Lane rebuilt from RTL](runs/lane_rebuild.rst), section 5; lane sign-off run | 5909151 |
+| setup and hold, lane, extracted | 0 ps | third lane build: setup met at SS (+1.7 ps in the flow), hold -4.7 ps at FF on 5 endpoints in sign-off (four input ports, one path at -0.4 ps inside) | [Lane third build](runs/lane_third_build.rst), sections 9 and 10; lane sign-off run | 47beb41 |
 | setup and hold, top, extracted | 0 ps | top on the rebuilt lane's views: setup -8.0 ps at SS (3 endpoints), +8.7 ps after the top ECO stage's one swap (a copy; every slack item then passes); hold met at every corner and mode | top spine tree trials, sections 7 and 9; `signoff run` on the top and on the copy | 96a5897 (ECO stage b41fe9b) |
 | setup and hold, flat over both levels | 0 ps | top on the rebuilt lane's views, before the top's ECO: SS func setup -8.0 ps (the top's 3 endpoints), hold +20.5 ps; FF func hold -5.5 ps (the lane's 2 paths in each lane), setup +171.4 ps; shift mode with every flop clocked: SS met, FF hold -5.5 ps on the same paths | top spine tree trials, section 9; `flat_timing.py --corner SS/FF --mode func/shift` | 96a5897 |
 | insertion delay | 595 ps | 572.4 ps at SS over both levels (lane taps 239.9 to 247.5 ps) | top spine tree trials, section 9 | 96a5897 |
 | skew over both levels | 100 ps | 118.0 ps at SS, 116.8 ps at FF | top spine tree trials, section 9 | 96a5897 |
 | tap spread | 15 ps | 7.7 ps at SS | top spine tree trials, section 9 | 96a5897 |
-| SRAM clock lead | 40 to 50 ps at FF | rebuilt lane's banks 18.4 to 54.6 ps (banks 0, 1 and 4 short; the bank branches of 16e3246, 43.9 to 46.8 ps on the tree step's database, came after this build); hold SRAMs 25.4 to 34.9 ps on the routed top, 43.7 to 47.0 ps at the top probe's global route | lane rebuild, section 5; top routed, section 4; top spine tree trials, section 5 | 5909151; 5e24cec; 26e3c23 |
+| SRAM clock lead | 40 to 50 ps at FF | third lane build's banks 35.9, 44.0, 103.8, 61.9, 32.6, 14.6, 52.8 and 51.4 ps (banks 0 to 7; 43.3 to 48.1 at its tree step); hold SRAMs 25.4 to 34.9 ps on the top of record | lane third build, section 8; top routed, section 4 | 47beb41; 5e24cec |
 | port register spread | 50 ps in the sign-off clocks check | met on the top routed on the rebuilt lane's views | top spine tree trials, section 7 | 96a5897 |
-| hold buffers, SLVT share | 10% of area, 28% of cells | rebuilt lane 7.61% of area (15,241 buffers), 7.38% SLVT; top on the rebuilt lane's views 7.88% of area (5,798 buffers), 1.73% SLVT | `cell_shares.py` on each level's `6_final.odb` | 5909151; 96a5897 |
+| hold buffers, SLVT share | 10% of area, 28% of cells | third lane build 7.70% of area (15,567 buffers), 7.88% SLVT; top on the rebuilt lane's views 7.88% of area (5,798 buffers), 1.73% SLVT | `cell_shares.py` on each level's `6_final.odb` | 47beb41; 96a5897 |
 | channel width | 12 um | 11.83 um between the lane rows | `channels.py` on the top's `6_final.odb` | 96a5897 |
 | die outline, top | about 1.2:1 | 439.128 x 366.930 um, 1.20:1 | block specification, section 14.3 | |
-| static IR drop | 2.5% top, 0.5% lane | top on the rebuilt lane's views: 4.44% (strip along the south edge without a VDD strap of M8 in reach); 1.19% VDD and 1.63% VSS in a probe on that top with the new grid and feed; rebuilt lane: 0.68% (21 points at row ends beside the banks), 0.42% in a probe with the new strap pair | top spine tree trials, section 7; [Top power grid](runs/top_power_grid.rst); [Lane power grid at the bank backs](runs/lane_power_grid.rst) | 96a5897; 5d9668d; 5909151; 18c705f |
-| equivalence, routed lane | every register equal | rebuilt lane: equiv, rtl and gatesim pass | lane sign-off run on the rebuilt lane | 5909151 |
-| size | cells setting of the locked limits: 48,000 lane, 28,000 top, synthesized at most 1.5 times that | lane 68,059 synthesized, 79,595 routed without fill and taps; top 28,129 synthesized | [Bank queue head and accept timing](runs/queue_timing.rst), lane routed, [First placement of both levels](runs/placement.rst) | |
-| scan chains | every flop on a chain | rebuilt lane: 4 chains of 4,590, 4,590, 4,590 and 4,591 flops shifted clean through `6_final.odb`; 20 chains shifted clean through the top routed on the rebuilt lane's views (`scan_shift.sh`) | lane rebuild; top spine tree trials, section 7 | 5909151; 96a5897 |
+| static IR drop | 2.5% top, 0.5% lane | third lane build: 0.36% VDD, 0.38% VSS (sign-off); top of record on the rebuilt lane's views: 4.44% (strip along the south edge without a VDD strap of M8 in reach); 1.191% VDD and 1.634% VSS on a scratch top with the new grid | lane third build, section 10; top spine tree trials, section 7; [Top power grid](runs/top_power_grid.rst) | 47beb41; 96a5897; 6f660d6 |
+| equivalence, routed lane | every register equal | third lane build: equiv, rtl and gatesim pass | lane sign-off run on the third build | 47beb41 |
+| size | cells setting of the locked limits: 48,000 lane, 28,000 top, synthesized at most 1.5 times that | lane 68,059 synthesized, 91,972 routed without fill and taps (third build); top 28,129 synthesized | [Bank queue head and accept timing](runs/queue_timing.rst), lane third build, [First placement of both levels](runs/placement.rst) | 47beb41 |
+| scan chains | every flop on a chain | third lane build: 4 chains of 4,590, 4,590, 4,590 and 4,591 flops shifted clean through `6_final.odb`; 20 chains shifted clean through the top routed on the rebuilt lane's views (`scan_shift.sh`) | lane third build; top spine tree trials, section 7 | 47beb41; 96a5897 |
 | reset, four-state | no unknown control output | passes, quiet and with a transfer after reset | `make check-reset` in CI | every landing |
 
 ## Closed and open
 
 These targets are met on the latest levels: the bench, coverage and mutants,
 throughput and first LLR, detailed routing without violation at both levels,
-equivalence, RTL check, LVS and scan shift at both levels, the rebuilt
-lane's gate-level simulation, power, setup, hold-buffer and SLVT shares,
+equivalence, RTL check, LVS and scan shift at both levels, the third
+lane build's gate-level simulation, power, setup, IR drop, clock checks, hold-buffer and SLVT shares,
 the top's gate-level runs (with the assertion fix), DRC, port skew, hold,
 hold-buffer and SLVT shares, the flat insertion delay and tap spread, the
 channel width and the reset simulation.
@@ -90,20 +84,16 @@ Each miss of a sign-off run stands in signoff/pending with its figure and
 cause, and the project's own targets stand there under keys without a colon.
 The open items are these.
 
-- The rebuilt lane misses hold by 5.5 ps at FF on two paths, the slew limit
-  on 316 pins and the capacitance limit on 2, clock slew on 24 pins at TT,
-  and IR drop (0.68% against 0.5%, at row ends beside the banks). Its banks
-  0, 1 and 4 lead by 18.4 to 33.8 ps at FF, against 40 to 50. A third lane
-  build carries the fixes (bank branches, clock slew mend, the strap pair
-  at the banks' backs, the ECO's hold swaps). Its global route spreads the
-  flops over about 100 ps at SS against 49.8 ps at the tree step, from
-  routes round the congested middle bank pairs; with the hook's new holds
-  (trial E) the tree kept that state through the repairs, and the stage
-  ended at -96.8 ps setup on two endpoints (a wire-buffer net routed round
-  the congestion); one more setup pass after that route (trial E2,
-  d99b703) closed the stage at +21.0 ps setup at SS and -13.7 ps hold at
-  FF, and detailed routing starts from it
-  ([Lane third build](runs/lane_third_build.rst), sections 4 to 8).
+- The third lane build misses hold by 4.7 ps at FF on five endpoints (four
+  input ports, whose budgets the flow reads against the reference register
+  picked at the tree step, which routing made late; one path inside at
+  -0.4 ps with no swap left) and the slew limit on 153 pins of the
+  coalescers' broadcast nets. Its flops spread over 98.5 ps at SS after
+  routing, and banks 0 and 2 to 7 lie outside the 40 to 50 ps lead. The
+  causes are the tree's M5 wire estimate against the router's M3, and the
+  congestion round the middle bank pairs ([Lane third
+  build](runs/lane_third_build.rst), [Lane clock wire
+  estimate](runs/lane_clock_estimate.rst)).
 - The top routed on the rebuilt lane's views misses setup by 8.0 ps on three
   endpoints (its new ECO stage mends them in a copy), clock slew on 23 pins
   (the route hook now mends clock nets), the slew limit on 12 pins and the
