@@ -90,6 +90,24 @@ over capacity which leaves the estimate no routes. The hook therefore did
 not run, and the stage's figures on the probe's tree are not known. The probe's tree had 3,289 fewer hold buffers, so the
 overflow comes from where the cells went, which was not read.
 
+The first routes' last overflow lies on one column in both builds. The
+third build's report after its 25th extra iteration and its final report
+name gcells at x = 92.9 to 96.9 um (y = 44 to 123 um), and the probe's
+final report puts 33 of its 38 lines at x = 91.8 to 97.5 um, along the
+whole band between the bank rows and at the banks' corners (y = 41 to 43
+and 125 to 129 um). The lane grid's M5 strap pair at x = 93.12 and
+93.31 um stands in that column, 1.4 um west of the middle banks' east pin
+front (x = 94.72 um). A scratch copy of the third build's tree step with
+that strap pair and its vias removed routed with 1,363, 106, 58, 38 and 4
+gcells over after 5 to 25 extra iterations (1,480, 205, 76, 27 and 3 with
+the strap) and ended with none after 28; its last overflow lay at bank
+6's north-east corner (x = 91 to 97.5 um, y = 39 to 48.5 um). The strap
+is therefore not the cause. The corner where the middle banks' east pin
+fronts meet the band between the rows is, on both routes. That copy's
+first route spread the flops over 173.5 ps (a slot clock leaf of bank 6
+at 432.8 ps), so the spread of one first route varies by tens of ps with
+small changes of the routing.
+
 4. Open
 =======
 
