@@ -357,3 +357,18 @@ in the ECO. The ECO stage is unchanged in this build.
 - The 153 slew pins of section 10.
 - The flop spread (98.5 ps) and the bank leads of banks 2, 3 and 5 miss
   the plan.
+
+12. Changes for the next build
+==============================
+
+These enter with the lane's next build from its tree step and have not been
+through a build:
+
+- ``lane_rc.tcl`` estimates clock wires on M4 (horizontal) and M3
+  (vertical) instead of M5 (lane clock wire estimate record);
+- the global-route hook reads the SDC again after the clock slew mend, so
+  that the ports' reference register is picked on the routed tree before
+  the hold repair (section 10);
+- the ECO stage reads the SDC again after extraction, for the same reason.
+  A scratch ECO session on this build's routed database ran with it and
+  read -3.1 ps at FF after its swaps (section 10).

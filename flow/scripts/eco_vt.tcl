@@ -34,6 +34,16 @@ proc read_extracted {name} {
 }
 
 read_extracted 5_4_eco_before
+
+# Port budgets
+# The SDC takes the register nearest the clock's mean arrival as the ports'
+# reference, and the routed database carries the pick of an earlier stage.
+# On the third lane build that register had come 18 ps late at FF, and
+# sign-off, which picks again, read the inputs' hold that much worse
+# (lane third build record). The SDC is therefore read again here.
+set ::clock_tree_built 1
+source [expr {[info exists ::env(AIC_LANE_SDC)] ? $::env(AIC_LANE_SDC) : $::env(AIC_FLOW_SDC)}]
+set_propagated_clock [all_clocks]
 eco_report
 
 # ----------------------------------------------------------------------------

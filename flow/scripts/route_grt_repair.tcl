@@ -100,6 +100,17 @@ utl::info FLW 968 "Clock slew: [llength [slow_clock_nets $clock_slew_limit_ps]] 
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
+# Port budgets
+# The ports' reference register was picked at the tree step. After the
+# third lane build's first route it stood in bank 2's late group, and the
+# hold repair here and the ECO saw the inputs' hold 18 ps better than
+# sign-off (lane third build record). The SDC is read again on the routed
+# tree, which the holds below keep.
+set ::clock_tree_built 1
+source $::env(AIC_LANE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
 # Registers kept as they are
 # A register that the timing repair resizes or swaps to another threshold
 # voltage marks its clock net for a new route: on the third lane build 79
