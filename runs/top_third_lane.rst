@@ -39,3 +39,13 @@ feeds a lane or a hold SRAM and is left to the tree (73.4 ps at most,
 estimate and the lane's views, takes in the lane's own flop spread of
 98.5 ps at SS (lane third build record, section 8) and the SRAMs' lead;
 flat timing over both levels measures it after extraction.
+
+3. Open
+=======
+
+Detailed routing started from this global route (eight threads) and was in
+its third pass at this stop, with 10,018 violations after its second; the
+stage restarts from the global route's database. The lane's next build
+(lane third build record, section 12) will change the lane's views, so
+this top is not the top of record; it shows the new grid and the spine's
+padding on the third lane's views through global route.
