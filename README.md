@@ -36,8 +36,11 @@ endpoints (its ECO stage mends them in a copy), 23 clock-slew pins, 12 slew
 pins and IR drop 4.44% against 2.5%. The top grid has since been changed
 (M8 and M9 at a 5.4 um pitch for each rail, bumps feeding their straps
 along the pad), and a top on the new grid passed the IR check at 1.19% and
-1.63% ([Top power grid](runs/top_power_grid.rst)). The top is being built
-again on the third lane's views with the new grid.
+1.63% ([Top power grid](runs/top_power_grid.rst)). A top on the third lane's views
+and the new grid reached global route with setup +41.4 ps, hold +22.2 ps,
+insertion 576.6 ps and tap spread 4.2 ps ([Top on the third lane's
+views](runs/top_third_lane.rst)); it is built again on the lane's next
+build.
 
 ![routed lane of the third build: eight banks in two rows of four, the logic between them](runs/aic_lane_third.png)
 
