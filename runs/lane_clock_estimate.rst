@@ -108,10 +108,17 @@ first route spread the flops over 173.5 ps (a slot clock leaf of bank 6
 at 432.8 ps), so the spread of one first route varies by tens of ps with
 small changes of the routing.
 
+A first route on the probe's tree with 50 extra iterations allowed ended
+with no overflow after 38, flops at 280.9 to 394.0 ps at SS (spread
+113.1 ps, before the hook's mend), setup -123.3 ps at SS and hold
+-81.7 ps at FF before repair, and an estimate after an empty incremental
+route then worked. The lane's global route now allows 50 extra
+iterations (``LANE_GRT_ARGS``).
+
 4. Open
 =======
 
 - The clock estimate on the router's layers, for the lane's next build
-  from its tree step, with the first route's overflow cured first.
+  from its tree step; the hook's figures on such a tree are not known.
 - The two outlying nets of section 2 are mended by the hook only if it
   runs, and the bank leads after the mend are not known.
