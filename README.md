@@ -99,8 +99,9 @@ The open items are these.
   estimate](runs/lane_clock_estimate.rst)). The lane's next build, from
   its tree step, carries the M4/M3 clock estimate and the port reference
   read again at global route and in the ECO (lane third build, section
-  12); its first route must also end without overflow, since the flow's
-  estimate then stops the stage (EST-0005).
+  12), and its global route allows 50 extra congestion iterations, which
+  ended the first route on such a tree without overflow (with 30 it ended
+  over, and the flow's estimate then stopped the stage, EST-0005).
 - The top routed on the rebuilt lane's views misses setup by 8.0 ps on three
   endpoints (its new ECO stage mends them in a copy), clock slew on 23 pins
   (the route hook now mends clock nets), the slew limit on 12 pins and the
