@@ -146,8 +146,8 @@ $(LANE)/cts.key: FORCE
 # A few gcells over by one track are left to detailed routing rather than
 # failing the stage. On the tree balanced on M4/M3 wire, the first route
 # still had 170 gcells over after 30 extra iterations, and the flow's estimate
-# after its empty incremental route then found no routes (EST-0005); with
-# 50 it ended with none after 38 (lane clock wire estimate record).
+# after its antenna step then found no routes (EST-0005); with 50 it ended
+# with none after 38 (lane clock wire estimate record).
 LANE_GRT_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Repair after global route runs in route_grt_repair.tcl in place of the

@@ -84,10 +84,25 @@ well, and its estimate after the antenna step stopped the stage:
    estimate_parasitics -global_routing
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-A second run with the antenna step skipped (``SKIP_ANTENNA_REPAIR=1``)
-stopped at the same estimate, so it is the incremental route that ends
-over capacity which leaves the estimate no routes. The hook therefore did
-not run, and the stage's figures on the probe's tree are not known. The probe's tree had 3,289 fewer hold buffers, so the
+A second run with the antenna step skipped (``SKIP_ANTENNA_REPAIR=1``,
+the kit has no antenna rules) passed that estimate, so it is the antenna
+step after a route that ends over capacity which leaves the estimate no
+routes. Its hook then ran (four threads) and read, after the clock mend
+and the design repair:
+
+.. code-block:: text
+
+   [INFO FLW-0924] slow: setup WNS -297.0 ps, TNS -23737.8 ps, hold WNS -31.5 ps, TNS -63.9 ps
+   [INFO FLW-0924] fast: setup WNS 61.1 ps, TNS 0.0 ps, hold WNS -56.6 ps, TNS -1823.0 ps
+   [INFO FLW-0925] Insertion to banks at slow: min 213.6, mean 238.5, max 256.7 ps, spread 43.0 ps, 8 pins
+   [INFO FLW-0925] Insertion to flops at fast: min 182.0, mean 210.5, max 257.1 ps, spread 75.1 ps, 18361 pins
+   [INFO FLW-0925] Insertion to flops at slow: min 277.8, mean 311.2, max 349.5 ps, spread 71.7 ps, 18361 pins
+
+The mend took the two outlying nets, so the flops kept 71.7 ps at SS
+(99.1 ps in trial E2 at the same point). Setup stood at -297.0 ps before
+the timing repair (-126.8 ps in trial E), on 1,692 endpoints. The run was
+stopped in that timing repair at the end of the session, so the stage's
+final figures on the probe's tree are not known. The probe's tree had 3,289 fewer hold buffers, so the
 overflow comes from where the cells went, which was not read.
 
 The first routes' last overflow lies on one column in both builds. The
@@ -120,5 +135,6 @@ iterations (``LANE_GRT_ARGS``).
 
 - The clock estimate on the router's layers, for the lane's next build
   from its tree step; the hook's figures on such a tree are not known.
-- The two outlying nets of section 2 are mended by the hook only if it
-  runs, and the bank leads after the mend are not known.
+- The stage's figures after the timing repair on such a tree, and the
+  bank leads after it, are not known; setup before that repair was
+  170 ps worse than on the third build's tree.

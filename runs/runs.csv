@@ -72,3 +72,4 @@ rebuild3_grt_trial_e2,d99b703,aic_lane,global route trial E2 (trial E plus one s
 rebuild3_route,47beb41,aic_lane,"third build: detailed route from trial E2 0 violations (2 h 15 min, 33.8 GB, 8 threads), ECO 24 swaps (hold margin 5 ps), final",0.0017,0.0,-0.0004,0,0,20481,91972,lane_third_build.rst
 clock_estimate_probe,47beb41,aic_lane,"tree step on M4/M3 clock wire estimate and first route (scratch, 4 threads); global-route stage stopped on EST-0005 after 170 gcells over",,,,170,,,,lane_clock_estimate.rst
 top_rb3_grt,47beb41,aic,"global route on the third lane build's views, new grid (8 threads; detailed route not finished)",0.0414,0.0,0.0222,0,,,,top_third_lane.rst
+clock_estimate_hook,4371c26,aic_lane,"global-route stage on the M4/M3 tree with the antenna step skipped (scratch, 4 threads): flops spread 71.7 ps at SS after the mend and design repair; stopped in its timing repair at the session end",-0.2970,-23.7378,-0.0566,,,,,lane_clock_estimate.rst

@@ -101,7 +101,10 @@ The open items are these.
   read again at global route and in the ECO (lane third build, section
   12), and its global route allows 50 extra congestion iterations, which
   ended the first route on such a tree without overflow (with 30 it ended
-  over, and the flow's estimate then stopped the stage, EST-0005).
+  over, and the flow's estimate after its antenna step then stopped the
+  stage, EST-0005). On that tree the hook kept the flops within 71.7 ps at
+  SS through the clock mend and the design repair, with setup at -297.0 ps
+  before the timing repair.
 - The top routed on the rebuilt lane's views misses setup by 8.0 ps on three
   endpoints (its new ECO stage mends them in a copy), clock slew on 23 pins
   (the route hook now mends clock nets), the slew limit on 12 pins and the
